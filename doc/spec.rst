@@ -42,9 +42,9 @@ log2(``BITMAP_W``). The design is built at 32.
      - 7
    * - cell width ``CELL_W``
      - ``BITMAP_W`` + ``CNT_W`` + 1 + 64 x ``CNT_W``
-     - 341
+     - 342
      - 423
-     - 519
+     - 520
    * - words per cell ``WORDS``
      - ceil(``CELL_W`` / 64)
      - 6

@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by reading the plan against the
+requirements. Each fault below was shown with a failing case, and the plan
+was changed as the fix column says. The last column names the test or run
+that covers the case and its present outcome. A case marked open has its
+test written but not yet passing, and is listed in ``signoff/pending`` or
+``tb/pending``.
+
+Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, outcome
+   * - DR-1
+     - Agreement 8, threshold 8, keys 0 to 16 crossing in turn. After 16
+       alerts every entry has alerted and none is ever freed, so key 16
+       never alerts and its cells never cross again.
+     - serious
+     - An entry whose alert has been taken can be replaced. Marked entries
+       whose alert has not been taken are never replaced.
+     - ``table``: keys 0 to 31 in turn with agreement 8 give 32 alerts,
+       each once. Outcome: see ``runs/bench.rst``.
+   * - DR-2
+     - ``alert_ready`` low for 2,000 cycles while 15 sources agree. Two
+       more sources evict each other from the last entry and, reporting
+       only when they cross, never alert in the epoch. A full FIFO or a
+       threshold lowered mid-epoch loses a vote the same way.
+     - serious
+     - Every hit on a cell at or above the threshold reports, so a lost
+       report is sent again while the source is active. The table merges
+       repeats through the row mask.
+     - ``stall``: 2,000 cycles of ``alert_ready`` low with 15 alerting and
+       two interleaved sources, both extra alerts appear; a threshold
+       lowered mid-epoch.
+   * - DR-3
+     - *k* sources cross on consecutive headers in all rows. ``u_row0``
+       waits behind 7\ *k* passing reports, and a 4-entry FIFO drops
+       sources 6 to *k* in seven rows, so they never reach agreement.
+     - serious
+     - The local FIFO has 16 entries. A larger burst is dropped and
+       counted, and the repeat rule of DR-2 sends it again.
+     - ``burst``: keys 0 to 15 crossing in turn give 16 alerts and a drop
+       count of zero.
+   * - DR-4
+     - Both resets released together: the ring node is still in reset when
+       the core leaves it, so the core runs about 39 cycles on unset
+       configuration, and ``alert_valid`` is unknown in a four-state run.
+     - serious
+     - The core reset loads the core's configuration copy with the ring
+       registers' defaults. The ring node sends its configuration again
+       after either reset. The minimum core reset covers synchronizer,
+       distribution and the cell clear only.
+     - ``resets``: each reset alone in mid-traffic, both together, at the
+       minimum lengths, from a random start, in each cycle of a
+       ring-to-core transfer, with an access in the first cycle after each
+       reset. A four-state Icarus run checks that no control output is
+       unknown after reset.
+   * - DR-5
+     - Timed from the ``clk`` port edge, ``alert_data`` allows about 280 ps
+       of insertion, but the tree to a partition is about 340 to 450 ps, so
+       the 415 ps output budget and the header hold fail by about 100 ps.
+     - serious
+     - Port budgets count from the mean clock arrival at the port
+       registers (``at_mean_arrival``), and those registers lie within
+       30 ps of their mean at the west end of the spine.
+     - ``signoff`` timing at both corners, ports and clocks checks; flat
+       timing report of the ``alert_data`` setup path and the ``hdr_dst``
+       hold path.
+   * - DR-6
+     - Key 5 crosses on the header just before an advance. The rows drop
+       held reports when the new epoch reaches them, but the old op still
+       in the pipeline posts eight reports into the cleared table, so key 5
+       alerts on old data and cannot alert in the new epoch.
+     - moderate
+     - Ops carry their epoch through the row pipeline, and an op whose
+       epoch differs from the row's current one posts no report. Marked
+       entries survive the clear.
+     - ``epoch``: a case crossing on each of the last eight headers before
+       an advance, with ``alert_ready`` high and low; alerts equal the
+       reference model's.
+   * - DR-7
+     - Two keys crossing on consecutive headers give a second alert 26
+       cycles after its header, so a worst-case latency taken from a
+       workload reads over 22 without any fault. A header rate counted at
+       the input reads 1.0 even when rows drop updates.
+     - moderate
+     - Latency is measured in a directed run with the chain idle and
+       ``alert_ready`` high, for agreement counts 1 to 8, and the contended
+       figure is printed apart. The header rate counts updates applied at
+       the rows' update stage (``APPLIED``), and the workload's alerts must
+       equal the model's.
+     - ``workload``: ``FIGURE alert_latency_cycles`` (directed, 20
+       expected), ``FIGURE header_rate``, ``FIGURE
+       contended_latency_cycles``.
+   * - DR-8
+     - In a 5.4 um strap period of 84 M6 tracks, 56 for partition signals
+       plus 14 for a strap pair plus 28 for the top is 98. Mirrored north
+       partitions can put their free tracks half a pitch off the top's
+       grid.
+     - moderate
+     - A partition uses at most two thirds of the M6 tracks, straps and
+       pins included. The top's third lies in bands that fall on the top's
+       grid for R0 and MX instances.
+     - ``scripts/check_floorplan``: unobstructed M6 tracks per period in
+       the partition, placed R0 and MX, at least one third.
+   * - DR-9
+     - At ``BITMAP_W`` = 48 no primitive polynomial of degree log2 48
+       exists. At 64 a cell is 520 bits, nine words and 18 macros, which
+       fixed 4/4/3/3 columns cannot hold.
+     - moderate
+     - ``BITMAP_W`` is 16, 32 or 64, checked at elaboration. Word and macro
+       counts are derived, and the floorplan script places macros by query
+       for any count.
+     - Elaboration at 16, 32 and 64 with a check of position range and
+       macro count; floorplan script at 64 through global placement.
+   * - DR-10
+     - 1.2 GHz against 1.19 Gpps leaves one cycle in 120 free, not 121.
+       During back-to-back input no cycle is free, so an advance waits.
+     - minor
+     - Scrub time is about 30,700 cycles. An advance is held during
+       back-to-back input, and the status shows it pending.
+     - ``scrub_rate`` prints the scrub completion cycles at 119 headers
+       per 120 cycles; ``epoch`` shows the advance held during
+       back-to-back input.
+   * - DR-11
+     - Agreement 4, 16 taken entries, sources X, Y and Z crossing in every
+       row. Y replaces a taken entry, Z must replace the open entry with
+       fewest rows, which is Y, and the next Y report replaces Z. Neither
+       key collects more than one row and neither alerts, while 15 entries
+       hold finished keys.
+     - serious
+     - A new key takes a free entry, else the least recently matched taken
+       entry, and only then the least recently matched open entry.
+     - ``table``: X, Y and Z crossing with 16 taken entries all alert.
+   * - DR-12
+     - Threshold 32, forty sources at total 31 set their last bit on forty
+       consecutive headers. ``u_row7`` queues 16 reports and drops about
+       23. These bitmaps are full, so no later header sets a new bit and
+       the dropped sources never alert.
+     - serious
+     - Every hit at or above the threshold reports, not only one that sets
+       a new bit. A repeat enters only an empty FIFO and is not counted as
+       a drop. Each row launches at most one local report in eight cycles,
+       so repeats leave chain slots for every row.
+     - ``burst``: the forty sources keep sending after their last bit and
+       every one alerts.
+   * - DR-13
+     - An entry marked in epoch 0 is kept over the change because its alert
+       was not taken. It is taken later and stays as a taken entry, so the
+       same key crossing again in epoch 1 matches it and never alerts.
+     - serious
+     - Entries kept over a change become carried. A carried entry matches
+       no report and becomes free when its alert is taken.
+     - ``epoch``: an alert carried over a change and taken afterwards,
+       then the same key alerting again in the new epoch.
+   * - DR-14
+     - The ring node re-sends its configuration after a reset, including an
+       epoch advance, so a completed advance is repeated after ``rst_n``
+       alone and clears the counts collected since the reset.
+     - moderate
+     - The advance is a one-time command apart from the re-sent
+       configuration. A reset of either domain never creates or repeats an
+       advance, and one not yet accepted by the core is discarded.
+     - ``ring``: an advance followed by ``rst_n`` alone and by
+       ``ring_rst_n`` alone; the epoch count shows one change.

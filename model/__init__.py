@@ -1,0 +1,1 @@
+"""Dunedin-SPS reference model and vector generator"""
