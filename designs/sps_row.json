@@ -1,0 +1,54 @@
+{
+  "top": "sps_row",
+  "files": [
+    "rtl/sps_sync.sv",
+    "rtl/sps_clock_gate.sv",
+    "rtl/sps_ram_128x64.sv",
+    "rtl/sps_ring_node.sv",
+    "rtl/sps_cfg_xfer.sv",
+    "rtl/sps_status_xfer.sv",
+    "rtl/sps_row_hash.sv",
+    "rtl/sps_row_scrub.sv",
+    "rtl/sps_row_update.sv",
+    "rtl/sps_row_pipe.sv",
+    "rtl/sps_row_fifo.sv",
+    "rtl/sps_row_report.sv",
+    "rtl/sps_row_regs.sv",
+    "rtl/sps_row.sv",
+    "rtl/models/fakeregfile_128x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "sps_tb",
+    "files": [
+      "rtl/sps_top_reset.sv",
+      "rtl/sps_top_header.sv",
+      "rtl/sps_top_epoch.sv",
+      "rtl/sps_top_entry.sv",
+      "rtl/sps_top_table.sv",
+      "rtl/sps_top_regs.sv",
+      "rtl/sps_top.sv",
+      "tb/sps_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_row0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
