@@ -4,8 +4,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD ?= build
 
-.PHONY: all test ci model-test cases cases-check bench bench-row bench-top mutants \
-        early early-row early-top floorplan-check signoff clean
+.PHONY: all test ci model-test cases cases-check elab-check fourstate bench bench-row bench-top \
+        mutants early early-row early-top floorplan-check signoff clean
 
 all: ci
 
@@ -18,6 +18,14 @@ cases:
 
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
+
+# Elaboration at every bitmap width
+elab-check:
+	scripts/check_elaboration.sh
+
+# Four-state reset check in Icarus
+fourstate:
+	tests/fourstate/run.sh
 
 # Bench through signoff, one output folder per level
 bench: bench-row bench-top
@@ -33,7 +41,7 @@ mutants:
 
 include flow/flow.mk
 
-test: model-test cases-check bench
+test: model-test cases-check elab-check fourstate bench
 
 ci: test row-place early floorplan-check
 
