@@ -214,7 +214,8 @@ Ring frames
 A frame is a command word followed by a data word on the next cycle, both
 with ``ring_in_valid`` high. In a run of valid words, words alternate
 between command and data, starting with a command after any cycle with
-valid low. A lone command word is forwarded and has no effect.
+valid low. A lone command word is forwarded unchanged, except that a node sets its
+done bit when it is the addressed node, and it has no other effect.
 
 .. list-table:: Command word
    :header-rows: 1
@@ -235,8 +236,9 @@ valid low. A lone command word is forwarded and has no effect.
 Every node registers each word and passes it on, so the frame returns to
 ``ring_out`` 10 ``ring_clk`` cycles after it entered (top node, eight rows,
 top output register). The addressed node acts on the frame and sets the
-done bit. For a write it stores the data word, and for a read it replaces
-the data word with the register's value. A write to a read-only or unused
+done bit. For a write it stores the register's fields from the data word
+and returns the stored value in the data word. For a read it replaces the
+data word with the register's value. A write to a read-only or unused
 address, and a read of an unused or write-only address, set done and
 return data zero. A frame whose done bit is already set is passed on
 unchanged. The data word of a frame for another node is passed unchanged.

@@ -232,6 +232,11 @@ slots free for every row while repeats flow. A local report whose FIFO is
 empty, with no report passing and the limit clear, goes to the chain
 register in the cycle after it is decoded without waiting in the FIFO.
 
+Room and emptiness are judged on the FIFO's occupancy before the edge, so
+an entry that leaves at the same edge makes no room for a new one. This
+keeps the push decision off the ``chain_in_valid`` pin. The launch limit is
+not cleared at an epoch change.
+
 The chain runs ``u_row3``, ``u_row7``, ``u_row6``, ``u_row2``, ``u_row1``,
 ``u_row5``, ``u_row4``, ``u_row0`` and then into the top's chain input
 register. It never stalls, because the top always accepts a report.
@@ -339,7 +344,9 @@ reach the row input registers at edge *C* = *a* + 3. At edge *C* + 1:
 * the table frees every open and taken entry, and every marked entry
   becomes carried (an entry held in the alert register too).
 
-Ops still in a row's pipeline with the old epoch post no report, because
+A report discarded at *C* + 1 is counted neither as posted nor as
+dropped, and a report in the table-compare stage at that edge is not
+applied. Ops still in a row's pipeline with the old epoch post no report, because
 their epoch differs from the row's current epoch.
 
 Pipeline and latency
