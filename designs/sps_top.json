@@ -24,7 +24,7 @@
     "rtl/sps_top.sv",
     "rtl/models/fakeregfile_128x64.sv"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
@@ -35,11 +35,11 @@
   ],
   "bench": {
     "top": "sps_tb",
-    "files": ["tb/sps_tb.sv"],
+    "files": ["tb/sps_ring_bfm.sv", "tb/sps_alert_monitor.sv", "tb/sps_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=same_cell", "+test=epoch", "+test=scrub_rate", "+test=table", "+test=stall", "+test=burst", "+test=resets +seed=1", "+test=ring", "+test=resets +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/sps_model.py",

@@ -237,7 +237,7 @@ Every node registers each word and passes it on, so the frame returns to
 ``ring_out`` 10 ``ring_clk`` cycles after it entered (top node, eight rows,
 top output register). The addressed node acts on the frame and sets the
 done bit. For a write it stores the register's fields from the data word
-and returns the stored value in the data word. For a read it replaces the
+and passes the data word on unchanged. For a read it replaces the
 data word with the register's value. A write to a read-only or unused
 address, and a read of an unused or write-only address, set done and
 return data zero. A frame whose done bit is already set is passed on

@@ -1,7 +1,9 @@
 // Sketch row partition
 
+`include "sps_defines.svh"
+
 module sps_row #(
-  parameter int BITMAP_W = 32,
+  parameter int BITMAP_W = `SPS_BITMAP_W,
   localparam int POS_W = $clog2(BITMAP_W),
   localparam int CNT_W = $clog2(BITMAP_W + 1),
   localparam int CHAIN_W = 64 + CNT_W + 3

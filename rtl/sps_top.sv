@@ -1,7 +1,9 @@
 // Sketch engine top level
 
+`include "sps_defines.svh"
+
 module sps_top #(
-  parameter int BITMAP_W = 32,
+  parameter int BITMAP_W = `SPS_BITMAP_W,
   localparam int POS_W = $clog2(BITMAP_W),
   localparam int CNT_W = $clog2(BITMAP_W + 1),
   localparam int REPORT_W = 64 + CNT_W + 3,
@@ -98,9 +100,7 @@ module sps_top #(
   );
 
   // Place the rows in chain order
-  sps_row #(
-    .BITMAP_W (BITMAP_W)
-  ) u_row3 (
+  sps_row u_row3 (
     .clk             (clk),
     .rst_n           (row_rst_n),
     .ring_clk        (ring_clk),
@@ -124,9 +124,7 @@ module sps_top #(
     .scan_out        (scan_chain[3])
   );
 
-  sps_row #(
-    .BITMAP_W (BITMAP_W)
-  ) u_row7 (
+  sps_row u_row7 (
     .clk             (clk),
     .rst_n           (row_rst_n),
     .ring_clk        (ring_clk),
@@ -150,9 +148,7 @@ module sps_top #(
     .scan_out        (scan_chain[7])
   );
 
-  sps_row #(
-    .BITMAP_W (BITMAP_W)
-  ) u_row6 (
+  sps_row u_row6 (
     .clk             (clk),
     .rst_n           (row_rst_n),
     .ring_clk        (ring_clk),
@@ -176,9 +172,7 @@ module sps_top #(
     .scan_out        (scan_chain[6])
   );
 
-  sps_row #(
-    .BITMAP_W (BITMAP_W)
-  ) u_row2 (
+  sps_row u_row2 (
     .clk             (clk),
     .rst_n           (row_rst_n),
     .ring_clk        (ring_clk),
@@ -202,9 +196,7 @@ module sps_top #(
     .scan_out        (scan_chain[2])
   );
 
-  sps_row #(
-    .BITMAP_W (BITMAP_W)
-  ) u_row1 (
+  sps_row u_row1 (
     .clk             (clk),
     .rst_n           (row_rst_n),
     .ring_clk        (ring_clk),
@@ -228,9 +220,7 @@ module sps_top #(
     .scan_out        (scan_chain[1])
   );
 
-  sps_row #(
-    .BITMAP_W (BITMAP_W)
-  ) u_row5 (
+  sps_row u_row5 (
     .clk             (clk),
     .rst_n           (row_rst_n),
     .ring_clk        (ring_clk),
@@ -254,9 +244,7 @@ module sps_top #(
     .scan_out        (scan_chain[5])
   );
 
-  sps_row #(
-    .BITMAP_W (BITMAP_W)
-  ) u_row4 (
+  sps_row u_row4 (
     .clk             (clk),
     .rst_n           (row_rst_n),
     .ring_clk        (ring_clk),
@@ -280,9 +268,7 @@ module sps_top #(
     .scan_out        (scan_chain[4])
   );
 
-  sps_row #(
-    .BITMAP_W (BITMAP_W)
-  ) u_row0 (
+  sps_row u_row0 (
     .clk             (clk),
     .rst_n           (row_rst_n),
     .ring_clk        (ring_clk),

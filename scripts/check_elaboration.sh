@@ -13,7 +13,7 @@ status=0
 # Elaborate the top at one width and record macro count and position width
 elaborate() {
   local width=$1
-  yosys -q -l "$out/w$width.log" -p "$libs; read_slang -G BITMAP_W=$width --top sps_top $files; hierarchy -top sps_top; \
+  yosys -q -l "$out/w$width.log" -p "$libs; read_slang -D SPS_BITMAP_W=$width -I rtl --top sps_top $files; hierarchy -top sps_top; \
     tee -o $out/w$width.pos dump w:u_row0.upd_pos; flatten; \
     tee -o $out/w$width.macros select -count t:fakeregfile_128x64" >/dev/null 2>&1
 }

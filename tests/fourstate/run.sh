@@ -9,7 +9,7 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('designs/sps_top.
 
 # Compile the design with the clock gate model
 echo "fourstate: compiling"
-iverilog -g2012 -o "$out/sim" -s sps_fourstate_tb $files tests/fourstate/icg_model.v tests/fourstate/sps_fourstate_tb.sv 2>"$out/compile.log" || {
+iverilog -g2012 -I rtl -o "$out/sim" -s sps_fourstate_tb $files tests/fourstate/icg_model.v tests/fourstate/sps_fourstate_tb.sv 2>"$out/compile.log" || {
   cat "$out/compile.log"
   exit 1
 }
