@@ -4,8 +4,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD ?= build
 
-.PHONY: all test ci model-test cases cases-check elab-check fourstate bench bench-row bench-top \
-        mutants early early-row early-top floorplan-check signoff clean
+.PHONY: all test ci ci-function-top ci-function-row ci-flow model-test cases cases-check elab-check \
+        fourstate bench bench-row bench-top bench-mutants early early-row early-top early-top-placed \
+        floorplan-check place clean
 
 all: ci
 
@@ -27,23 +28,61 @@ elab-check:
 fourstate:
 	tests/fourstate/run.sh
 
-# Bench through signoff, one output folder per level
+# Bench through signoff, one output folder per run
+SIGNOFF_CORES ?= 4
+ROW_PLACED = build/flow/sps_row/results/asap7/sps_row/base/3_place.odb
+TOP_SYNTH = build/flow/sps_top/results/asap7/sps_top/base/1_2_yosys.v
+TOP_PLACED = build/flow/sps_top/results/asap7/sps_top/base/3_place.odb
+
 bench: bench-row bench-top
 
 bench-row:
-	$(SIGNOFF) run signoff/sps_row.toml --only lock,design,bench --out $(BUILD)/signoff/bench_row
+	$(SIGNOFF) run signoff/sps_row.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench_row
 
 bench-top:
-	$(SIGNOFF) run signoff/sps_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
+	$(SIGNOFF) run signoff/sps_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench_top
 
-mutants:
-	$(SIGNOFF) run signoff/sps_top.toml --only mutants --out $(BUILD)/signoff/mutants_top
+# Bench and mutants of the top in one run
+bench-mutants:
+	$(SIGNOFF) run signoff/sps_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mutants_top
 
 include flow/flow.mk
 
+# Constraints and taps before routing
+early: early-row early-top
+
+early-row: row-place
+	$(SIGNOFF) run signoff/sps_row.toml --early $(ROW_PLACED) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_row
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/sps_top.toml --early $(TOP_SYNTH) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_top
+
+early-top-placed: top-place
+	$(SIGNOFF) run signoff/sps_top.toml --early $(TOP_PLACED) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_top_placed
+
+# Floorplan targets of the placed levels
+floorplan-check: row-check
+
+# Quick checks that need no layout
 test: model-test cases-check elab-check fourstate bench
 
-ci: test row-place early floorplan-check
+# Continuous integration: three lanes side by side
+ci-function-top: model-test cases-check elab-check fourstate
+	$(MAKE) bench-mutants
+
+ci-function-row:
+	$(MAKE) bench-row
+
+ci-flow:
+	$(MAKE) FLOW_CORES=6 row-check
+	$(MAKE) FLOW_CORES=6 early-row
+	$(MAKE) FLOW_CORES=6 early-top
+
+ci:
+	$(MAKE) -j3 --output-sync=target ci-function-top ci-function-row ci-flow
+
+# Both levels through placement
+place: row-check top-check early-row early-top-placed
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/elab $(BUILD)/fourstate

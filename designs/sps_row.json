@@ -48,7 +48,7 @@
   "model": null,
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/sps_row/config.mk", "sdc": ["constraints/sps_row.flow.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

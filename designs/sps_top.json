@@ -45,7 +45,7 @@
   "model": "model/sps_model.py",
   "macros": ["sps_row", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/sps_top/config.mk", "sdc": ["constraints/sps_top.flow.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

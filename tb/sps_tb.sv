@@ -418,7 +418,7 @@ module sps_tb;
     end
   end
 
-  // Queue helpers
+  // Queue operations
   task automatic stim_push(input logic [319:0] r, input int record, input bit compare);
     stim_queue.push_back(r);
     stim_record.push_back(record);

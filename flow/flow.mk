@@ -1,0 +1,87 @@
+# Flow targets for both levels
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+
+# The platform's list and the flops without a scan twin. It goes on make's
+# command line, since the platform's settings overwrite DONT_USE_CELLS.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ROW_FLOW = $(ORFS) DESIGN_CONFIG=flow/sps_row/config.mk WORK_HOME=build/flow/sps_row
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/sps_top/config.mk WORK_HOME=build/flow/sps_top
+ROW_RESULTS = build/flow/sps_row/results/asap7/sps_row/base
+TOP_RESULTS = build/flow/sps_top/results/asap7/sps_top/base
+ROW_ABSTRACT = build/flow/sps_row/abstract
+
+.PHONY: row-synth row-floorplan row-place row-timing row-check row-abstract row-place-64 row-picture row-clean
+.PHONY: top-synth top-floorplan top-place top-timing top-check top-picture top-clean
+
+# Row partition
+row-synth:
+	$(ROW_FLOW) synth
+
+row-floorplan: row-synth
+	$(ROW_FLOW) floorplan
+
+row-place: row-floorplan
+	$(ROW_FLOW) place
+
+row-timing: row-place
+	$(ROW_FLOW) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  TIMING_ODB=$(ROW_RESULTS)/3_place.odb TIMING_SDC=constraints/sps_row.func.sdc
+
+row-check: row-place
+	$(ROW_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
+	  CHECK_ODB=$(ROW_RESULTS)/3_place.odb CHECK_LEVEL=sps_row
+
+# Write the placed row's views, one corner a session
+row-abstract: row-place
+	$(MAKE) -f flow/flow.mk $(ROW_ABSTRACT)/sps_row.lef
+
+$(ROW_ABSTRACT)/sps_row.lef: $(ROW_RESULTS)/3_place.odb flow/scripts/row_abstract.tcl
+	$(ROW_FLOW) run RUN_SCRIPT=flow/scripts/row_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast \
+	  ABSTRACT_ODB=$(ROW_RESULTS)/3_place.odb ABSTRACT_DIR=$(ROW_ABSTRACT)
+	$(ROW_FLOW) run RUN_SCRIPT=flow/scripts/row_abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ \
+	  ABSTRACT_ODB=$(ROW_RESULTS)/3_place.odb ABSTRACT_DIR=$(ROW_ABSTRACT)
+	$(ROW_FLOW) run RUN_SCRIPT=flow/scripts/row_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow \
+	  ABSTRACT_ODB=$(ROW_RESULTS)/3_place.odb ABSTRACT_DIR=$(ROW_ABSTRACT)
+
+# Place the row at BITMAP_W = 64 (18 register files) as a flow variant
+row-place-64:
+	$(ROW_FLOW) FLOW_VARIANT=w64 VERILOG_TOP_PARAMS='BITMAP_W 64' ROW_CELL_AREA=2800 place
+	$(ROW_FLOW) FLOW_VARIANT=w64 ROW_CELL_AREA=2800 run RUN_SCRIPT=scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=3_check CHECK_ODB=build/flow/sps_row/results/asap7/sps_row/w64/3_place.odb CHECK_LEVEL=sps_row
+
+row-picture:
+	PICTURE_ODB=$(ROW_RESULTS)/3_place.odb PICTURE_PNG=runs/sps_row_place.png PICTURE_WIDTH=300 \
+	  openroad -exit -no_splash flow/scripts/layout_picture.tcl
+
+row-clean:
+	rm -rf build/flow/sps_row
+
+# Top level
+top-synth: row-abstract
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+top-timing: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/sps_top.func.sdc
+
+top-check: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
+	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_LEVEL=sps_top
+
+top-picture:
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/sps_top_place.png PICTURE_WIDTH=500 \
+	  openroad -exit -no_splash flow/scripts/layout_picture.tcl
+
+top-clean:
+	rm -rf build/flow/sps_top

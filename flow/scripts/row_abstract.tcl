@@ -1,0 +1,103 @@
+# Row partition abstract
+
+# Load one corner
+# Each corner's view is written in a session of its own, so that the fast
+# view keeps the fast clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ABSTRACT_ODB)
+set corner [lindex $::env(CORNERS) 0]
+if {[llength $::env(CORNERS)] != 1} {
+  utl::error FLW 981 "Row abstract: write one corner a session, not $::env(CORNERS)."
+}
+
+# Timing view
+# The SDC leaves the clock ports undriven, since the top drives them.
+set ::sps_abstract 1
+read_sdc $::env(SPS_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+file mkdir $::env(ABSTRACT_DIR)
+write_timing_model -library_name sps_row_$corner $::env(ABSTRACT_DIR)/sps_row_$corner.lib
+utl::info FLW 982 "Row abstract: $::env(ABSTRACT_DIR)/sps_row_$corner.lib"
+if {$corner ne "slow"} { exit 0 }
+
+# LEF pins from the database
+set raw $::env(ABSTRACT_DIR)/sps_row_pins.lef
+write_abstract_lef $raw
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set height [expr {[[$block getDieArea] dy] / double($dbu)}]
+
+# Open intervals of M6
+# The top keeps the tracks of each band, with room for their spacing, and
+# reaches the supply straps and the clock pin from M7.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set open {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m6} continue
+  lappend open [list [expr {[$box yMin] / double($dbu) - 0.016}] [expr {[$box yMax] / double($dbu) + 0.016}]]
+}
+foreach name {VDD VSS} {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m6} continue
+      lappend open [list [expr {[$box yMin] / double($dbu) - 0.032}] [expr {[$box yMax] / double($dbu) + 0.032}]]
+    }
+  }
+}
+set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set clock_x1 [expr {[$clock_box xMin] / double($dbu) - 0.1}]
+set clock_x2 [expr {[$clock_box xMax] / double($dbu) + 0.1}]
+set clock_y1 [expr {[$clock_box yMin] / double($dbu) - 0.032}]
+set clock_y2 [expr {[$clock_box yMax] / double($dbu) + 0.032}]
+
+# Merge the open intervals and take the rest as obstruction
+set merged {}
+foreach interval [lsort -real -index 0 $open] {
+  lassign $interval low high
+  if {[llength $merged] && $low <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+  } else {
+    lappend merged [list $low $high]
+  }
+}
+set m6_rects {}
+set bottom 0.0
+foreach interval [concat $merged [list [list $height $height]]] {
+  lassign $interval low high
+  if {$low > $bottom} {
+    if {$clock_y1 >= $bottom && $clock_y2 <= $low} {
+      lappend m6_rects [list 0 $bottom $width $clock_y1] [list 0 $clock_y2 $width $low]
+      lappend m6_rects [list 0 $clock_y1 $clock_x1 $clock_y2] [list $clock_x2 $clock_y1 $width $clock_y2]
+    } else {
+      lappend m6_rects [list 0 $bottom $width $low]
+    }
+  }
+  set bottom [expr {max($bottom, $high)}]
+}
+
+# Write the abstract
+# M1 to M4 and their vias are the partition's alone; M5 too, but for the
+# pin ends along the north edge.
+set file [open $raw r]
+set text [read $file]
+close $file
+set text [string range $text 0 [expr {[string first "  OBS" $text] - 1}]]
+append text "  OBS\n"
+foreach layer {M1 V1 M2 V2 M3 V3 M4 V4} {
+  append text "    LAYER $layer ;\n" [format "      RECT 0 0 %.3f %.3f ;\n" $width $height]
+}
+append text "    LAYER M5 ;\n" [format "      RECT 0 0 %.3f %.3f ;\n" $width [expr {$height - 0.288 - 0.048}]]
+append text "    LAYER M6 ;\n"
+foreach rect $m6_rects {
+  append text [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$rect]
+}
+append text "  END\nEND sps_row\n\nEND LIBRARY\n"
+set file [open $::env(ABSTRACT_DIR)/sps_row.lef w]
+puts -nonewline $file $text
+close $file
+utl::info FLW 983 "Row abstract: $::env(ABSTRACT_DIR)/sps_row.lef, [llength $m6_rects] M6 obstructions."

@@ -1,0 +1,123 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_net {block name} {
+  set term [$block findBTerm $name]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_scan"]
+    $term connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set term [$inst findITerm QN]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_qn"]
+    $term connect $net
+  }
+  return $net
+}
+
+# Find the source behind a net through buffers
+proc source_cell {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} { return [$master getName] }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Detach an output port and remove the ties and buffers left driving nothing
+proc detach_output {block name} {
+  set term [$block findBTerm $name]
+  set net [$term getNet]
+  $term disconnect
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    set driver [$net getFirstOutput]
+    if {$loads || $driver eq "NULL"} return
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|TIE)} $master]} return
+    set next [expr {[string match BUF* $master] ? [[$inst findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Order registers along a loop
+# The east half is walked north to south and the west half south to north,
+# in serpentine stripes, so a chain starts and ends near the north edge.
+proc loop_order {block insts stripe} {
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set east {}
+  set west {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / ($stripe * $dbu))}]
+    if {$x >= $middle} { lappend east [list $band $x $inst] } else { lappend west [list $band $x $inst] }
+  }
+  set order {}
+  set flip 0
+  foreach {half direction} [list $east -decreasing $west -increasing] {
+    set bands [lsort -integer -unique $direction [lmap item $half { lindex $item 0 }]]
+    foreach band $bands {
+      set row [lsearch -all -inline -index 0 -integer $half $band]
+      set row [lsort -integer -index 1 [expr {$flip ? "-decreasing" : "-increasing"}] $row]
+      foreach item $row { lappend order [lindex $item 2] }
+      set flip [expr {!$flip}]
+    }
+  }
+  return $order
+}
+
+# Chain 0 links the clk registers and chain 1 the ring_clk registers. SDFH
+# has only QN, so every link inverts.
+foreach {chain clock} {0 clk 1 ring_clk} {
+  # Collect the chain's registers
+  set insts {}
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend insts $inst }
+  }
+  if {![llength $insts]} {
+    utl::error FLW 931 "Scan stitch: no scan flops on $clock."
+  }
+  set order [loop_order $block $insts 5.0]
+
+  # End on a register that is no synchronizer's first stage
+  set last [expr {[llength $order] - 1}]
+  while {$last > 0 && [string match *sync_meta* [[lindex $order $last] getName]]} { incr last -1 }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  # Start after the hardened blocks' chain, or at scan_in
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set source [expr {$out_net eq "NULL" ? "" : [source_cell $out_net]}]
+  if {$source ne "" && ![string match TIE* $source]} {
+    set previous $out_net
+  } else {
+    set previous [port_net $block "scan_in\[$chain\]"]
+  }
+
+  # Link the registers and scan_out
+  foreach inst $order {
+    set term [$inst findITerm SI]
+    $term disconnect
+    $term connect $previous
+    set previous [output_net $inst]
+  }
+  detach_output $block "scan_out\[$chain\]"
+  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  utl::info FLW 932 "Scan stitch: chain $chain on $clock links [llength $order] flops, last [[lindex $order end] getName]."
+}

@@ -1,0 +1,54 @@
+# Top level flow settings
+
+# Design
+export DESIGN_NAME = sps_top
+export DESIGN_NICKNAME = sps_top
+export PLATFORM = asap7
+# The row is read from its timing view, so its own sources stay out.
+export VERILOG_FILES = $(filter-out rtl/sps_ram_128x64.sv rtl/sps_row%,$(sort $(wildcard rtl/sps_*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_INCLUDE_DIRS = rtl
+export SDC_FILE = constraints/sps_top.flow.sdc
+export SPS_FLOW_SDC = $(SDC_FILE)
+
+# Hardened row, from the placed row's abstract
+ROW_VIEWS = build/flow/sps_row/abstract
+export ADDITIONAL_LEFS = $(ROW_VIEWS)/sps_row.lef
+export ADDITIONAL_LIBS = $(ROW_VIEWS)/sps_row_slow.lib
+export GDS_ALLOW_EMPTY = fake.* sps_row
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ROW_VIEWS)/sps_row_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ROW_VIEWS)/sps_row_fast.lib
+
+# Synthesis
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# Cell area of the first synthesis, scan flops counted; the spine follows from it.
+export TOP_CELL_AREA = 1717
+export TOP_CHANNEL = 10.8
+export TOP_SPINE = 21.6
+export PRE_FLOORPLAN_TCL = flow/scripts/top_outline.tcl
+export FOOTPRINT_TCL = flow/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/top_rows.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = flow/scripts/top_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+
+# Reports
+export SKIP_REPORT_METRICS = 1
