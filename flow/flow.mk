@@ -7,7 +7,7 @@ FLOW_CORES ?= 8
 # command line, since the platform's settings overwrite DONT_USE_CELLS.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ROW_FLOW = $(ORFS) DESIGN_CONFIG=flow/sps_row/config.mk WORK_HOME=build/flow/sps_row
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/sps_top/config.mk WORK_HOME=build/flow/sps_top
