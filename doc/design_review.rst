@@ -6,8 +6,8 @@ requirements and the plan, and again later by reading the plan against the
 requirements. Each fault below was shown with a failing case, and the plan
 was changed as the fix column says. The last column names the test or run
 that covers the case and its present outcome. A case marked open has its
-test written but not yet passing, and is listed in ``signoff/pending`` or
-``tb/pending``.
+test written but not yet passing, or no test yet, and is listed in
+``signoff/pending``.
 
 Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
 
@@ -28,7 +28,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
      - An entry whose alert has been taken can be replaced. Marked entries
        whose alert has not been taken are never replaced.
      - ``table``: keys 0 to 31 in turn with agreement 8 give 32 alerts,
-       each once. Outcome: see ``runs/bench.rst``.
+       each once. Passes (``runs/bench.rst``).
    * - DR-2
      - ``alert_ready`` low for 2,000 cycles while 15 sources agree. Two
        more sources evict each other from the last entry and, reporting
@@ -40,7 +40,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        repeats through the row mask.
      - ``stall``: 2,000 cycles of ``alert_ready`` low with 15 alerting and
        two interleaved sources, both extra alerts appear; a threshold
-       lowered mid-epoch.
+       lowered mid-epoch. Passes (``runs/bench.rst``).
    * - DR-3
      - *k* sources cross on consecutive headers in all rows. ``u_row0``
        waits behind 7\ *k* passing reports, and a 4-entry FIFO drops
@@ -49,7 +49,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
      - The local FIFO has 16 entries. A larger burst is dropped and
        counted, and the repeat rule of DR-2 sends it again.
      - ``burst``: keys 0 to 15 crossing in turn give 16 alerts and a drop
-       count of zero.
+       count of zero. Passes (``runs/bench.rst``).
    * - DR-4
      - Both resets released together: the ring node is still in reset when
        the core leaves it, so the core runs about 39 cycles on unset
@@ -63,7 +63,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        minimum lengths, from a random start, in each cycle of a
        ring-to-core transfer, with an access in the first cycle after each
        reset. A four-state Icarus run checks that no control output is
-       unknown after reset.
+       unknown after reset. Passes, bench and four-state run (``runs/bench.rst``).
    * - DR-5
      - Timed from the ``clk`` port edge, ``alert_data`` allows about 280 ps
        of insertion, but the tree to a partition is about 340 to 450 ps, so
@@ -74,7 +74,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        30 ps of their mean at the west end of the spine.
      - ``signoff`` timing at both corners, ports and clocks checks; flat
        timing report of the ``alert_data`` setup path and the ``hdr_dst``
-       hold path.
+       hold path. Not run yet, because it needs the clock tree and routing; listed in ``signoff/pending``.
    * - DR-6
      - Key 5 crosses on the header just before an advance. The rows drop
        held reports when the new epoch reaches them, but the old op still
@@ -86,7 +86,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        entries survive the clear.
      - ``epoch``: a case crossing on each of the last eight headers before
        an advance, with ``alert_ready`` high and low; alerts equal the
-       reference model's.
+       reference model's. Passes (``runs/bench.rst``).
    * - DR-7
      - Two keys crossing on consecutive headers give a second alert 26
        cycles after its header, so a worst-case latency taken from a
@@ -100,7 +100,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        equal the model's.
      - ``workload``: ``FIGURE alert_latency_cycles`` (directed, 20
        expected), ``FIGURE header_rate``, ``FIGURE
-       contended_latency_cycles``.
+       contended_latency_cycles``. Passes: 20, 1.000 and 23 (``runs/bench.rst``).
    * - DR-8
      - In a 5.4 um strap period of 84 M6 tracks, 56 for partition signals
        plus 14 for a strap pair plus 28 for the top is 98. Mirrored north
@@ -111,7 +111,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        pins included. The top's third lies in bands that fall on the top's
        grid for R0 and MX instances.
      - ``scripts/check_floorplan``: unobstructed M6 tracks per period in
-       the partition, placed R0 and MX, at least one third.
+       the partition, placed R0 and MX, at least one third. Passes on the placed row: the top keeps 35.7% of the tracks in the least period (``runs/row_m6_plan.rst``).
    * - DR-9
      - At ``BITMAP_W`` = 48 no primitive polynomial of degree log2 48
        exists. At 64 a cell is 520 bits, nine words and 18 macros, which
@@ -121,7 +121,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        counts are derived, and the floorplan script places macros by query
        for any count.
      - Elaboration at 16, 32 and 64 with a check of position range and
-       macro count; floorplan script at 64 through global placement.
+       macro count; floorplan script at 64 through global placement. Passes: 96, 112 and 144 macros, 24 and 48 rejected; the row placed at 64 with legal macros (``runs/row_width64.rst``).
    * - DR-10
      - 1.2 GHz against 1.19 Gpps leaves one cycle in 120 free, not 121.
        During back-to-back input no cycle is free, so an advance waits.
@@ -130,7 +130,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        back-to-back input, and the status shows it pending.
      - ``scrub_rate`` prints the scrub completion cycles at 119 headers
        per 120 cycles; ``epoch`` shows the advance held during
-       back-to-back input.
+       back-to-back input. Passes; 30,722 cycles (``runs/bench.rst``).
    * - DR-11
      - Agreement 4, 16 taken entries, sources X, Y and Z crossing in every
        row. Y replaces a taken entry, Z must replace the open entry with
@@ -140,7 +140,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
      - serious
      - A new key takes a free entry, else the least recently matched taken
        entry, and only then the least recently matched open entry.
-     - ``table``: X, Y and Z crossing with 16 taken entries all alert.
+     - ``table``: X, Y and Z crossing with 16 taken entries all alert. Passes (``runs/bench.rst``).
    * - DR-12
      - Threshold 32, forty sources at total 31 set their last bit on forty
        consecutive headers. ``u_row7`` queues 16 reports and drops about
@@ -152,7 +152,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        a drop. Each row launches at most one local report in eight cycles,
        so repeats leave chain slots for every row.
      - ``burst``: the forty sources keep sending after their last bit and
-       every one alerts.
+       every one alerts. Passes (``runs/bench.rst``).
    * - DR-13
      - An entry marked in epoch 0 is kept over the change because its alert
        was not taken. It is taken later and stays as a taken entry, so the
@@ -161,7 +161,7 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
      - Entries kept over a change become carried. A carried entry matches
        no report and becomes free when its alert is taken.
      - ``epoch``: an alert carried over a change and taken afterwards,
-       then the same key alerting again in the new epoch.
+       then the same key alerting again in the new epoch. Passes (``runs/bench.rst``).
    * - DR-14
      - The ring node re-sends its configuration after a reset, including an
        epoch advance, so a completed advance is repeated after ``rst_n``
@@ -171,4 +171,15 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        configuration. A reset of either domain never creates or repeats an
        advance, and one not yet accepted by the core is discarded.
      - ``ring``: an advance followed by ``rst_n`` alone and by
-       ``ring_rst_n`` alone; the epoch count shows one change.
+       ``ring_rst_n`` alone; the epoch count shows one change. Passes (``runs/bench.rst``).
+   * - DR-15
+     - Found later in a model run, not by the review. Forty full-bitmap
+       sources repeat in a fixed round-robin of 80 cycles, a multiple of the
+       eight-cycle launch limit. Each row's repeats then find the FIFO empty
+       at the same phase every round, and only 24 of the 40 sources alert
+       after 100 rounds.
+     - moderate
+     - None yet. A randomized launch interval or a repeat that waits for
+       the next free slot would break the lock.
+     - No bench run yet; ``burst`` uses a shuffled order, under which all
+       40 alert. Open.

@@ -555,10 +555,22 @@ Partition size
 ~~~~~~~~~~~~~~
 
 A partition starts at 53% utilization, (standard cells + macros) / core.
-Fourteen macros of 8.36 x 33.6 um are 3,932 um2. With the planned 3,400
-um2 of standard cells, the core is (3,932 + 3,400) / 0.53 = 13,834 um2,
-about 86 x 160 um. The figures from the first synthesis replace these in
-the floorplan configuration, and ``runs/`` records them.
+Fourteen macros of 8.36 x 33.6 um are 3,932 um2. The first synthesis gave
+2,261 um2 of standard cells with the scan flops counted, so the core is
+(3,932 + 2,261) / 0.53 = 11,685 um2. The tallest macro column (four
+macros, 134.4 um) and a control strip of a quarter of the free area set the
+core at 72.6 x 161.5 um, with logic bands of 19.6 um between the columns.
+The die is 74.7 x 163.7 um, whose height puts the top's M6 bands on the same
+tracks for R0 and MX copies. The row places at 53.7%.
+
+The die holds four partitions across, three channels of 10.8 um, and two
+partitions high around a spine of 24.4 um, which makes 344.7 x 365.0 um.
+The spine height puts the two rows of partitions 188.16 um apart, a whole
+number of strap periods.
+
+The planned 22,000 cells per partition and 14,000 at the top came out at
+about 14,900 and 10,300 after placement (``runs/cell_count.rst``). The
+design was not resized to meet the plan.
 
 Layers
 ~~~~~~

@@ -1,0 +1,96 @@
+# Dunedin-SPS
+
+Dunedin-SPS is the superspreader sketch engine of a router's DDoS-detection
+ASIC. It takes one packet header per cycle at 1.2 GHz, keeps a sketch of how
+many distinct destinations each source key reaches in eight rows of 256
+cells, and raises an alert when enough rows agree that one source is a
+superspreader. It is built in ASAP7 as one top level (`sps_top`) and one
+hardened row partition (`sps_row`) placed eight times, with 112 register-file
+macros in all.
+
+![Placed top level: eight row partitions around the spine](runs/sps_top_place.png)
+
+The design is **not signed off**. Both levels are placed at the real clock.
+Clock trees, routing, GDS and a full `signoff` run are still to come.
+
+## Targets and measured results
+
+| target | limit | measured | where |
+|---|---|---|---|
+| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | bench `workload`, commit `0c03706` ([runs/bench.rst](runs/bench.rst)) |
+| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | bench `workload`, commit `0c03706` |
+| alert latency, contended | no limit | 23 | bench `workload`, commit `0c03706` |
+| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | bench `scrub_rate`, commit `0c03706` |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` ([runs/bench.rst](runs/bench.rst)) |
+| row setup WNS at SS, placed | no worse than -42 ps at this stage | +15.0 ps | `make place`, commit `8752127` ([runs/README.rst](runs/README.rst)) |
+| top setup WNS at SS, placed | no worse than -42 ps at this stage | +45.9 ps (on placed-row views) | `make place`, commit `8752127` |
+| row utilization at start | 53% | 52.9% planned, 53.7% placed | [runs/row_m6_plan.rst](runs/row_m6_plan.rst) |
+| M6 tracks left to the top | at least one third | 35.7% in the least period | `scripts/check_floorplan.tcl` |
+| SLVT share of cells | at most 32% | row 8.1%, top 15.1% (placed) | [runs/README.rst](runs/README.rst) |
+| cells | about 22,000 per row, 14,000 top | 14,866 per row, 10,337 top | [runs/cell_count.rst](runs/cell_count.rst) |
+| setup and hold with parasitics, IR drop, DRC, LVS, skew and insertion | requirements 1 to 9 | not measured yet | needs the routed design |
+
+## What you need
+
+- `signoff`, the installed sign-off command. It is the project's sign-off,
+  and only `SIGNOFF PASS` from it counts. Read `signoff help`.
+- OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
+  Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3
+  with pytest.
+
+## How to run
+
+The test command, which CI runs through `.ci/run`:
+
+```
+make ci
+```
+
+It runs three lanes side by side: the model's tests, the vector check, the
+elaboration check at `BITMAP_W` 16, 32 and 64, the four-state reset run, and
+`signoff --only lock,design,bench,mutants` on the top; the bench through
+`signoff` on the row; and the row flow through placement with the floorplan
+check, `signoff --early` on the placed row, the row's views, the top's
+synthesis and `signoff --early` on the top's netlist.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make test` | checks that need no layout |
+| `make place` | both levels through placement, floorplan checks, early sign-off |
+| `make cases` | writes the bench vectors again from the reference model |
+| `make -f flow/flow.mk row-place-64` | the row at `BITMAP_W` = 64 |
+
+Give `build/` a link to a folder outside the checkout if you want results
+to survive a fresh clone.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the register file's behavioural model |
+| `model/` | reference model and vector generator |
+| `tb/` | top-level bench |
+| `tests/` | model tests, generated vectors (`tests/cases/`), four-state run |
+| `constraints/` | SDC per level and mode |
+| `flow/` | ORFS configuration and Tcl hooks per level |
+| `scripts/` | own checks (floorplan, elaboration) |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `runs/` | run table, run records, pictures |
+
+## Closed and open
+
+Closed: specification and interface, reference model, full-size RTL of both
+levels, bench with ten runs passing through `signoff`, mutants above their
+bars, both levels placed at 833 ps with positive setup slack at SS, early
+sign-off (`lock`, `placement`, `constrained`, `sdc`, `exceptions`) passing
+on both placed levels.
+
+Open, each listed in `signoff/pending`: clock trees (the H-tree at the top),
+timing repair and hold, routing, GDS, abstracts from the routed row, the
+full `signoff` run on both levels, flat timing, IR drop, coverage in CI,
+RTL freeze. The design-review case DR-15 (launch-limit phase lock) has no
+fix yet. The specification's planned cell counts were not reached
+([runs/cell_count.rst](runs/cell_count.rst)).
