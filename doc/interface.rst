@@ -378,3 +378,104 @@ Row registers (node 1 + ``row_id``)
 Snapshot registers read zero until the first sample after a reset of
 either domain has completed, and while a sample is in progress
 (``LINK`` [1]). Poll ``LINK`` until bit 1 is clear before reading them.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests meet on one cell, queue,
+entry, port or register. Edge numbers are those of the pipeline in
+``spec.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - Two headers for the same cell on consecutive cycles, or with one,
+       two or three cycles between them
+     - Each op sees the result of every earlier op, through forwarding
+       from the three ops ahead of it. The sketch, reports and alerts are
+       exactly those of the ops applied one at a time in header order.
+   * - Two keys that share one cell in a row
+     - Both update the same cell in header order. The cell's decoded key
+       is the bit majority of both, as the sketch intends.
+   * - A scrub op and a header op for the same cell in flight together
+     - A scrub op is issued only in a cycle without a header, and it is
+       forwarded like any op. Ops apply in issue order.
+   * - A header arrives while the reset clear is running
+     - Not accepted. The core takes headers from the 4th ``clk`` edge
+       after ``rst_n`` rises, and the clear runs only while the row is in
+       reset.
+   * - A passing report and a local report reach a chain register in the
+       same cycle
+     - The passing report is taken. The local one waits in the FIFO, or
+       enters it.
+   * - A first report meets a full FIFO
+     - Dropped, and ``DROPPED`` is incremented. A later hit on the cell at
+       or above the threshold sends it again.
+   * - A repeat report meets a FIFO that is not empty
+     - Discarded without counting.
+   * - An entry leaves the FIFO in the cycle a report wants to enter it
+     - The report sees the occupancy before the edge, so the leaving entry
+       makes no room.
+   * - Two reports with the same key in consecutive cycles at the top
+     - The second matches the entry that the first allocated or updated.
+   * - A report meets a table whose entries are all marked or carried
+     - Dropped, and ``TDROP`` is incremented.
+   * - A report needs an entry and none is free
+     - It replaces the least recently matched taken entry, else the least
+       recently matched open entry, and ``REPLACED`` is incremented.
+   * - ``alert_ready`` is low
+     - The alert register holds its alert unchanged. Other marked entries
+       wait in the table, and no marked entry is replaced.
+   * - Several entries are marked at once
+     - They leave in table order, lowest index first, one per cycle while
+       ``alert_ready`` is high.
+   * - An alert is taken in the cycle another entry becomes marked
+     - The alert register loads the next marked entry, lowest index first,
+       in the same edge as the take, from the table as it stood before that
+       edge.
+   * - An epoch advance with reports in flight
+     - At edge *C* + 1 every row and the top discard the reports they hold.
+       Ops of the old epoch still in a row's pipeline post no report.
+       Marked entries, including one in the alert register, become carried
+       and still leave as alerts.
+   * - An advance requested while the rows are scrubbing, or during
+       back-to-back input
+     - Held as pending (``STATE`` [1]) until all rows are scrubbed and 8
+       cycles have passed since the last change. Scrub ops run only in
+       cycles without a header.
+   * - A second advance requested while one is pending
+     - Nothing more happens. The pending flag is one bit, so two requests
+       before the change give one change.
+   * - A configuration write while a transfer to the core is in progress
+     - The new value is sent in the next transfer. The core never sees a
+       mix of old and new fields.
+   * - A configuration change in the middle of traffic
+     - The core takes the new values at one edge. A threshold applies from
+       the next op at the report register, an agreement count from the next
+       report at the table.
+   * - A ring frame for another node
+     - Passed on unchanged, one cycle per node.
+   * - A frame whose done bit is set
+     - Passed on unchanged, even by the node it names.
+   * - A status read during a sample
+     - Returns zero (``LINK`` [1] is set). Poll ``LINK`` first.
+   * - ``rst_n`` alone, in traffic
+     - Headers are ignored until the core leaves reset. The sketch, table,
+       epoch, pending advance, alert register and counters are cleared. The
+       ring registers keep their values and are sent to the core again.
+       The core runs on defaults until that transfer completes.
+   * - ``ring_rst_n`` alone, in traffic
+     - Ring words are ignored until the ring domain leaves reset. The ring
+       registers return to their defaults and are sent to the core, which
+       keeps its sketch, table, epoch and counters. An advance not yet
+       accepted by the core is discarded.
+   * - Both resets together
+     - The core runs on defaults from its first cycle out of reset. The
+       configuration is sent once both domains are out of reset.
+   * - A reset in any cycle of a ring-to-core transfer
+     - The transfer is abandoned and sent again after the reset, with the
+       values that the reset leaves in the ring registers. No reset
+       creates or repeats an advance.
