@@ -41,3 +41,51 @@ Fix for the next run
 * Estimate clock wires on M5 (``set_wire_rc -clock -layer M5``).
 
 Not checked: setup after the tree, routing. The run's database is not kept.
+
+Second run: constraints read again after the tree
+-------------------------------------------------
+
+The tree step was run again from the same placement with
+``SKIP_CTS_REPAIR_TIMING = 1`` and the hook ``flow/scripts/post_cts.tcl``,
+which sets ``::clock_tree_built``, reads the flow SDC again, propagates the
+clocks and repairs setup, then hold with a 5 ps margin. The macros' clock
+pins were still on the tree. The step took 50 s::
+
+   [INFO RSZ-0046] Found 2335 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 3317 hold buffers.
+
+Read afterwards with ``flow/scripts/report_timing.tcl`` (placement
+parasitics, propagated clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed
+     - first tree run
+     - second tree run
+   * - setup WNS at SS
+     - +15.0 ps
+     - stopped
+     - +17.8 ps
+   * - hold WNS at FF
+     - -7.0 ps (ideal clocks)
+     - -303 ps before repair, stopped
+     - -43.2 ps (TNS -708 ps)
+   * - cells
+     - 14,866
+     - 
+     - 18,717
+   * - cell area
+     - 2,357 um2
+     - 
+     - 2,763 um2
+
+The port budgets now count from the tree, and setup holds. Hold is still
+short by 43 ps, and the 3,317 hold buffers (about 400 um2, 15% of the cell
+area) are far over the 8% limit. The next step is to take the macros'
+clock pins off the tree and hang them on the register tree, estimate clock
+wires on M5, and read where the remaining hold paths start (scan shift
+paths between chain neighbours on different branches are the likely
+group).

@@ -56,3 +56,9 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Timing repair waits for the hook, which reads the SDC again after the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
