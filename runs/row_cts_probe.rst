@@ -83,8 +83,9 @@ parasitics, propagated clocks):
      - 2,763 um2
 
 The port budgets now count from the tree, and setup holds. Hold is still
-short by 43 ps, and the 3,317 hold buffers (about 400 um2, 15% of the cell
-area) are far over the 8% limit. The next step is to take the macros'
+short by 43 ps. Cell area grew by 406 um2 (15%), most of it in the 3,317
+hold buffers, so the hold buffers alone are very likely over the 8% limit;
+their exact share was not counted. The next step is to take the macros'
 clock pins off the tree and hang them on the register tree, estimate clock
 wires on M5, and read where the remaining hold paths start (scan shift
 paths between chain neighbours on different branches are the likely
