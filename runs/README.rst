@@ -6,7 +6,8 @@ Each run below was made with ``make -f flow/flow.mk`` targets (``row-place``,
 on 8 cores. Slack is read after detailed placement with placement
 parasitics and ideal clocks, in the ``func`` SDC of the level: setup at the
 slow corner, hold at the fast corner. Hold is repaired only after the clock
-tree, so the hold figures are for information. Top figures rest on the
+tree, so the hold figures of placed runs are for information; the clock
+tree probes use propagated clocks. Top figures rest on the
 placed row's timing views, which have no clock tree, so they are estimates.
 
 .. list-table:: Run table
@@ -59,6 +60,19 @@ placed row's timing views, which have no clock tree, so they are estimates.
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,
 sdc and exceptions passing (``build/signoff_early_row``,
 ``build/signoff_early_top``).
+
+   * - ``row_cts_probe`` first
+     - row clock tree, stopped in hold repair (RSZ-0060)
+     - 
+     - -303 before repair
+     - not run
+     - 
+   * - ``row_cts_probe`` second
+     - row clock tree with the SDC read again
+     - +17.8 / 0
+     - -43.2
+     - not run
+     - 18,717, 2,763 um2
 
 The area column counts standard cells without taps and macros. SLVT is
 8.1% of the row's cells and 15.1% of the top's.
