@@ -615,8 +615,9 @@ Power
 
 The partition grid reaches M6 straps, which are its supply pins. The
 macros' M4 supply rails are joined by M5 straps over them. The top grid on
-M8 and M9 drops to the partitions' M6 straps and to its own M1 to M6 grid
-in the spine. The static IR-drop limit of 2.5% per rail is shared as 1.0%
+M8 and M9 drops to the partitions' M6 straps and to its own M1, M2 and M5
+grid in the spine and channels. M6 straps in the spine were planned, but
+pdngen could not join them to the channels (``runs/top_grid.rst``). The static IR-drop limit of 2.5% per rail is shared as 1.0%
 inside a partition and 1.5% at the top, with 1.8 mW per SRAM macro.
 
 Budgets
