@@ -74,7 +74,10 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        30 ps of their mean at the west end of the spine.
      - ``signoff`` timing at both corners, ports and clocks checks; flat
        timing report of the ``alert_data`` setup path and the ``hdr_dst``
-       hold path. Not run yet, because it needs the clock tree and routing; listed in ``signoff/pending``.
+       hold path. On the routed top the ports and clocks checks pass, and
+       flat timing gives ``alert_data`` setup +251.8 ps at SS and
+       ``hdr_dst`` hold +86.8 ps at SS and +52.4 ps at FF
+       (``runs/flat_timing_final.txt``).
    * - DR-6
      - Key 5 crosses on the header just before an advance. The rows drop
        held reports when the new epoch reaches them, but the old op still

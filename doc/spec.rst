@@ -636,6 +636,31 @@ grid in the spine and channels. M6 straps in the spine were planned, but
 pdngen could not join them to the channels (``runs/top_grid.rst``). The static IR-drop limit of 2.5% per rail is shared as 1.0%
 inside a partition and 1.5% at the top, with 1.8 mW per SRAM macro.
 
+The engine is supplied from a micro-bump array over the die. Each rail has
+its own square array, and every pad lands on an M9 strap of its own net, so
+the array follows the top grid's M9 pitch. The sign-off feeds each pad at
+three points along its strap (``signoff/sps_top.bumps.toml``, written by
+``scripts/bump_sources.tcl``).
+
+.. list-table:: Supply bumps
+   :header-rows: 1
+
+   * - rail
+     - first pad centre
+     - pitch
+     - pads
+     - pad size
+   * - ``VDD``
+     - (17.28, 21.6) um
+     - 43.2 um in x and y
+     - 8 x 8
+     - 16 um
+   * - ``VSS``
+     - (28.08, 43.2) um
+     - 43.2 um in x and y
+     - 8 x 8
+     - 16 um
+
 Budgets
 -------
 

@@ -22,7 +22,7 @@ TOP_RESULTS = build/flow/sps_top/results/asap7/sps_top/base
 ROW_ABSTRACT = build/flow/sps_row/abstract
 
 .PHONY: row-synth row-floorplan row-place row-cts row-route row-final row-timing row-check row-abstract row-place-64 row-picture row-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-check top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-final-timing top-check top-picture top-clean
 
 # Row partition
 row-synth:
@@ -134,6 +134,11 @@ top-final: top-route
 top-timing: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
 	  TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/sps_top.func.sdc
+
+top-final-timing: top-final
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=6_timing \
+	  TIMING_ODB=$(TOP_RESULTS)/6_final.odb TIMING_SDC=constraints/sps_top.func.sdc TIMING_PROPAGATED=1 \
+	  TIMING_SPEF=$(TOP_RESULTS)/6_final.spef
 
 top-check: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \

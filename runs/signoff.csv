@@ -16,3 +16,20 @@ sps_row,setup_slack_ns,0.00297
 sps_row,synth_cells,13586
 sps_row,timed_endpoints,17372
 sps_row,wire_length_um,104136
+sps_top,bench_alert_latency_cycles,20
+sps_top,bench_contended_latency_cycles,23
+sps_top,bench_header_rate,1
+sps_top,bench_scrub_cycles,30722
+sps_top,cell_area_um2,1916.64
+sps_top,core_area_um2,124294
+sps_top,die_area_um2,125842
+sps_top,excepted_endpoints,116
+sps_top,exceptions,14
+sps_top,hold_slack_ns,0.0032
+sps_top,max_delays_ns,4.833
+sps_top,period_ns,0.833
+sps_top,power_mw,1024.22
+sps_top,setup_slack_ns,-0.009074
+sps_top,synth_cells,10173
+sps_top,timed_endpoints,12752
+sps_top,wire_length_um,165967

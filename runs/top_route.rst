@@ -129,3 +129,92 @@ but slack, which misses setup in ``func`` at SS by 9.1 ps on 33 endpoints
 from ``alert_ready`` into the candidate table's alert register; hold passes
 (+3.2 ps). The whole run, DRC, gatesim,
 equivalence and IR were not run before this record was written.
+
+First whole sign-off run
+------------------------
+
+``signoff run signoff/sps_top.toml`` on that routed top
+(``build/signoff/top_full1``) passed 20 checks, among them gatesim,
+equivalence, RTL match, power, bench, coverage, mutants, LVS and routing.
+Some of those reported FAIL only because their pending rows had gone
+stale. The real misses were slack (the same -9.1 ps), IR drop
+(``runs/top_ir.rst``), a ``crossings`` entry for shift mode that matched
+nothing because sign-off does not search that mode, and DRC in the top
+grid's via stacks::
+
+   fail rule/M6.W.2: 354 of 'Max. vertical width of M6 : 640nm' at (50.10, 179.28) in sps_top ...
+   fail rule/M7.W.2: 315 of 'Max. horizontal width of M7 : 640nm' at (38.88, 195.92) in sps_top ...
+   fail rule/V6.S.1-2-3: 31203 of 'Min. spacing between V6 : 45nm' at (54.42, 178.52) in sps_top ...
+
+The shift-mode crossing entry was removed.
+
+Straight drops and a scan entry register
+----------------------------------------
+
+Each drop ran from its column buffer along the spine on M4, down the
+partition's edge on M7 and back along an M6 band to the pin, about 37 um
+out of line at each end (``clk_tap0`` climbed to M7 at x = 80.976 um for
+a pin at 43.856 um). The global router's guides already took that path,
+and its congestion report showed why::
+
+   violation type: Vertical congestion
+        srcs: net:clk_tap0
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (43.3200, 276.4500) - (43.8900, 277.0200) on Layer -
+
+It counts no vertical capacity over the partitions at all, so it can never
+lay a drop straight. ``top_pre_grt.tcl`` now replaces each drop's guides,
+after every routing call, with the driver's and pins' own gcells and one
+M7 column three gcells wide over the pins. The detailed router, which sees
+the real shapes, routed all four drops as single M7 runs.
+
+``flat_timing`` had also reported -30.3 ps from ``scan_in[0]`` into
+``u_row3``: in ``func`` the port's 375 ps budget covered the whole run
+from the south edge to the far partition. ``scan_stitch.tcl`` now enters
+each chain through the top's register nearest its ``scan_in`` pin
+(``u_header.header_count[23]``, 139 um away, for chain 0), and the long
+run to the first partition is a register-to-register path.
+
+The tree's repair also keeps a setup margin of 20 ps. The top was routed
+again from synthesis (``build/flow/sps_top_next``) with no detailed-routing
+violations, and flat timing read (SS, and FF where it differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+     - limit
+   * - tap spread
+     - 21.7 ps, 22.1 ps
+     - 7.9 ps, 6.7 ps
+     - 15 ps
+   * - insertion
+     - 507.7 ps
+     - 488.0 ps
+     - 595 ps
+   * - flop skew
+     - 66.3 ps, 96.9 ps
+     - 80.5 ps, 39.3 ps
+     - 100 ps
+   * - setup WNS, func
+     - -30.3 ps
+     - +13.5 ps
+     - 0
+   * - hold WNS, func
+     - +14.1 ps, -3.6 ps
+     - -25.9 ps, -15.3 ps
+     - 0
+   * - ``alert_data`` setup, ``hdr_dst`` hold
+     - +251.8 ps, +86.8 ps
+     - +193.6 ps, +36.8 ps
+     - 0
+
+The new hold miss is the hop from ``u_row0`` into the top's chain input.
+The drops now deliver a sharp edge, the taps arrive about 30 ps earlier
+and the partitions' own insertion is 225 ps from the pin, while the top's
+registers were matched with placement estimates that put the taps 120 ps
+late. The top's registers sat 42 ps after the partitions' flops on
+average (498.2 against 456.2 ps). Scan shift passes on this routed top
+(31,981 and 547 flops).

@@ -1,6 +1,9 @@
 # Dunedin-SPS top level (sps_top)
-include = "signoff/sps_top.limits.toml"
+include = ["signoff/sps_top.limits.toml", "signoff/sps_top.bumps.toml"]
 design = "designs/sps_top.json"
+
+# The top reads eight hardened rows and a 63 MB merged GDS
+patience = 3
 
 [vars]
 row_views = "build/flow/sps_row/abstract"
@@ -63,13 +66,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, synchronized in sps_top_reset before their registered distribution"
-
-# In shift the synchronizer stages take their scan inputs
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_en = 1 selects SI on every synchronizer stage, so the chains are shift registers in this mode"
 
 # Handshake requests, acknowledges and the core's out-of-reset flag
 [[crossing]]

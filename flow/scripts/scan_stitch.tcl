@@ -109,6 +109,36 @@ foreach {chain clock} {0 clk 1 ring_clk} {
   if {$source ne "" && ![string match TIE* $source]} {
     $out_net rename "scan_chain${chain}_blocks"
     set previous $out_net
+
+    # Enter the blocks' chain through the register nearest scan_in
+    # The port's budget then covers only the wire to that register, and the
+    # long run to the first block is a register-to-register path.
+    set in_net [port_net $block "scan_in\[$chain\]"]
+    set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set head ""
+    set head_distance 0
+    foreach inst [lrange $order 0 end-1] {
+      if {[string match *sync* [$inst getName]]} { continue }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+      if {$head eq "" || $distance < $head_distance} {
+        set head $inst
+        set head_distance $distance
+      }
+    }
+    set order [lsearch -all -inline -not -exact $order $head]
+    set head_net [output_net $head]
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $head_net
+      }
+    }
+    set term [$head findITerm SI]
+    $term disconnect
+    $term connect $in_net
+    utl::info FLW 933 [format "Scan stitch: chain %d enters through %s, %.1f um from scan_in." \
+      $chain [$head getName] [expr {$head_distance / double($dbu)}]]
   } else {
     set previous [port_net $block "scan_in\[$chain\]"]
   }

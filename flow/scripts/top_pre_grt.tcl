@@ -1,11 +1,97 @@
 # Top global routing
 
+# Lay each H-tree drop as one straight M7 guide
+# Global routing counts no vertical capacity over the partitions, so it took
+# the drops down the partition edges and back along M6 bands, up to 37 um
+# each way, and the taps spread by 22 ps. The drop nets' guides are replaced
+# by the driver's and pins' own gcells and one M7 column over the pins; the
+# detailed router, which sees the real shapes, then routes them straight.
+proc ::sps_straight_drops {} {
+  set block [ord::get_db_block]
+  set m6 [[$block getTech] findLayer M6]
+  set m7 [[$block getTech] findLayer M7]
+  foreach net [$block getNets] {
+    if {![string match clk_tap* [$net getName]]} { continue }
+    set guides [$net getGuides]
+    if {![llength $guides]} { continue }
+
+    # Find the gcells of the driver and of the pins
+    set gcell 0
+    set access {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      set size [expr {min([$box dx], [$box dy])}]
+      if {$gcell == 0 || $size < $gcell} { set gcell $size }
+    }
+    set ends {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend ends [list $x $y [$iterm isOutputSignal]]
+    }
+    set pins [lsearch -all -inline -index 2 -integer $ends 0]
+    if {[llength $pins] != 2} {
+      utl::error FLW 1120 "Top H-tree: [$net getName] has [llength $pins] partition clock pins, not two."
+    }
+
+    # Keep the guides that serve the driver's and the pins' gcells
+    # A pin's access may lie in the gcell next to its centre.
+    foreach guide $guides {
+      set box [$guide getBox]
+      set keep 0
+      foreach end $ends {
+        lassign $end x y
+        if {[$box xMin] - $gcell <= $x && $x <= [$box xMax] + $gcell
+            && [$box yMin] - $gcell <= $y && $y <= [$box yMax] + $gcell
+            && [$box dx] <= $gcell && [$box dy] <= $gcell} {
+          set keep 1
+        }
+      }
+      if {$keep} {
+        lappend access [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$guide isConnectedToTerm]]
+      }
+      odb::dbGuide_destroy $guide
+    }
+    foreach item $access {
+      lassign $item layer via x0 y0 x1 y1 term
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $guide setIsConnectedToTerm $term
+    }
+
+    # Run one M7 column, three gcells wide, from the driver to both pins
+    # Boxes are snapped to the gcell grid, which starts at the die's corner.
+    set origin_x [[$block getDieArea] xMin]
+    set origin_y [[$block getDieArea] yMin]
+    set column [lindex $pins 0 0]
+    set column_index [expr {($column - $origin_x) / $gcell}]
+    set ys [lmap end $ends {lindex $end 1}]
+    set x0 [expr {$origin_x + ($column_index - 1) * $gcell}]
+    set x1 [expr {$origin_x + ($column_index + 2) * $gcell}]
+    set y0 [expr {$origin_y + (([tcl::mathfunc::min {*}$ys] - $origin_y) / $gcell) * $gcell}]
+    set y1 [expr {$origin_y + (([tcl::mathfunc::max {*}$ys] - $origin_y) / $gcell + 1) * $gcell}]
+    odb::dbGuide_create $net $m7 $m7 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+
+    # Join each end to the column on M6
+    foreach end $ends {
+      lassign $end x y
+      set left [expr {(min($x, $column) - $origin_x) / $gcell}]
+      set right [expr {(max($x, $column) - $origin_x) / $gcell}]
+      set row [expr {($y - $origin_y) / $gcell}]
+      set box [odb::new_Rect [expr {$origin_x + ($left - 1) * $gcell}] [expr {$origin_y + $row * $gcell}] \
+        [expr {$origin_x + ($right + 2) * $gcell}] [expr {$origin_y + ($row + 1) * $gcell}]]
+      odb::dbGuide_create $net $m6 $m7 $box 0
+      odb::dbGuide_create $net $m6 $m6 $box 0
+    }
+    utl::info FLW 1121 [format "Top H-tree: %s guided as one M7 drop at x %.3f um." [$net getName] \
+      [expr {$column / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
 # Accept the overflow at the partitions' clock pins in every routing call
 # Global routing counts no capacity in the gcells of the partitions' M6
-# clock pins and reports an overflow of one in 19 gcells there, and nowhere
-# else. The flow's incremental calls take no -allow_congestion of their own,
-# so the command is wrapped to add it. Detailed routing is judged by its
-# own violation count.
+# clock pins and reports an overflow of one there. The flow's incremental
+# calls take no -allow_congestion of their own, so the command is wrapped to
+# add it. Detailed routing is judged by its own violation count.
 if {[info commands ::sps_global_route] eq ""} {
   rename ::global_route ::sps_global_route
   proc ::global_route {args} {
@@ -13,5 +99,8 @@ if {[info commands ::sps_global_route] eq ""} {
       lappend args -allow_congestion
     }
     ::sps_global_route {*}$args
+    if {"-start_incremental" ni $args} {
+      ::sps_straight_drops
+    }
   }
 }

@@ -70,6 +70,9 @@ export TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
+# Sign-off read 9 ps less setup slack at alert_ready than the flow's last
+# estimate, so the tree's repair keeps 20 ps in hand.
+export SETUP_SLACK_MARGIN = 20
 
 # Global route
 # The drops end on the partitions' clock pins, which count as register
