@@ -636,11 +636,18 @@ grid in the spine and channels. M6 straps in the spine were planned, but
 pdngen could not join them to the channels (``runs/top_grid.rst``). The static IR-drop limit of 2.5% per rail is shared as 1.0%
 inside a partition and 1.5% at the top, with 1.8 mW per SRAM macro.
 
+The top grid lays M9 in step with the partition columns, 32 straps a
+column step (5.346 um a net, 1.6 um wide), so that each clock drop runs in
+a gap between two straps. M8 crosses the spine and channels every 21.6 um,
+and over each partition the top lays 1 um M8 straps midway between the
+partition's M6 straps, where the via stacks from M9 to the partition's
+supply pins can pass.
+
 The engine is supplied from a micro-bump array over the die. Each rail has
-its own square array, and every pad lands on an M9 strap of its own net, so
-the array follows the top grid's M9 pitch. The sign-off feeds each pad at
-three points along its strap (``signoff/sps_top.bumps.toml``, written by
-``scripts/bump_sources.tcl``).
+its own square array at eight M9 strap periods, and every 16 um pad lies
+over three M9 straps of its own net. The sign-off feeds each of those
+straps at three points under the pad (``signoff/sps_top.bumps.toml``,
+written by ``scripts/bump_sources.tcl``).
 
 .. list-table:: Supply bumps
    :header-rows: 1
@@ -651,13 +658,13 @@ three points along its strap (``signoff/sps_top.bumps.toml``, written by
      - pads
      - pad size
    * - ``VDD``
-     - (17.28, 21.6) um
-     - 43.2 um in x and y
+     - (10.460, 22.140) um
+     - 42.768 um in x and y
      - 8 x 8
      - 16 um
    * - ``VSS``
-     - (28.08, 43.2) um
-     - 43.2 um in x and y
+     - (29.171, 43.524) um
+     - 42.768 um in x and y
      - 8 x 8
      - 16 um
 

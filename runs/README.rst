@@ -125,6 +125,20 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 19 gcells at 1
      - 0 after detailed routing; sign-off DRC not run
      - 149,803 instances flat
+   * - ``top_route`` first whole sign-off
+     - top full sign-off (``build/signoff/top_full1``), SIGNOFF FAIL
+     - sign-off -9.1 at SS
+     - sign-off +3.2
+     - 19 gcells at 1
+     - sign-off: M6.W.2 354, M7.W.2 315, V6.S 31,203 in the grid's vias
+     - IR 6.02% VDD, 5.90% VSS
+   * - ``top_route`` straight drops
+     - top routed to GDS (``build/flow/sps_top_next``)
+     - flat +13.5 at SS
+     - flat -25.9 at SS, -15.3 at FF
+     - M6 at the clock pins, accepted
+     - 0 after detailed routing
+     - 150,023 instances flat
    * - ``row_route`` sign-off
      - row full sign-off from a clean clone of 7e981cb
      - sign-off +3.0

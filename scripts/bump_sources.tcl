@@ -1,15 +1,19 @@
 #!/usr/bin/env tclsh
 # Bump array as IR-drop sources
 
-# Each rail has a 43.2 um square array of 16 um micro-bump pads, VSS offset
-# by (10.8, 21.6) um from VDD so that every pad lands on an M9 strap of its
-# own net. A pad feeds its strap at three points across its 16 um height.
+# Each rail has a square array of 16 um micro-bump pads at 42.768 um, eight
+# M9 strap periods of the top grid (5.346 um a net). The VSS array is offset
+# by seven half periods in x and half a pitch in y, so that every pad lies
+# over three M9 straps of its own net. A pad feeds each of them at three
+# points across its 16 um height.
+set die_width 344.736
 set die_height 365.040
-set pitch 43.2
+set pitch 42.768
+set strap_period 5.346
 set columns 8
 set rows 8
 set pad_points {-6.0 0.0 6.0}
-set origins {VDD {17.28 21.6} VSS {28.08 43.2}}
+set origins {VDD {10.4595 22.14} VSS {29.1705 43.524}}
 
 set out [lindex $argv 0]
 set channel [open $out w]
@@ -21,12 +25,14 @@ foreach {net origin} $origins {
     set points {}
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {$x0 + $column * $pitch}]
             set y [expr {$y0 + $row * $pitch}]
-            foreach offset $pad_points {
-                set point_y [expr {$y + $offset}]
-                if {$point_y > 0.0 && $point_y < $die_height} {
-                    lappend points [format {["M9", %.2f, %.2f]} $x $point_y]
+            foreach strap {-1 0 1} {
+                set x [expr {$x0 + $column * $pitch + $strap * $strap_period}]
+                foreach offset $pad_points {
+                    set point_y [expr {$y + $offset}]
+                    if {$x > 1.0 && $x < $die_width - 1.0 && $point_y > 1.0 && $point_y < $die_height - 1.0} {
+                        lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+                    }
                 }
             }
         }

@@ -82,7 +82,7 @@ reason = "configuration and status words, loaded on a synchronized request edge"
 
 # The top's flops are appended to the rows' chains by the flow
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_row*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and the top's chain ends are stitched after global placement"
+reason = "flops become scan flops after the floorplan, and each chain is stitched after global placement to enter through the top register nearest its scan_in pin, so the first partition's scan inputs move off the ports; the rows ignore those inputs while scan_en is 0"

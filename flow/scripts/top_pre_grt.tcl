@@ -87,6 +87,11 @@ proc ::sps_straight_drops {} {
   }
 }
 
+# Keep a fifth of the slew limit in hand at global route
+# Routed slew read up to 14% above the global-route estimate on the long
+# nets from the south ring pins to their input buffers in the spine.
+set ::env(SLEW_MARGIN) 20
+
 # Accept the overflow at the partitions' clock pins in every routing call
 # Global routing counts no capacity in the gcells of the partitions' M6
 # clock pins and reports an overflow of one there. The flow's incremental

@@ -60,9 +60,11 @@ export SKIP_REPORT_METRICS = 1
 # clk_top and names the register clock nets for the tree builder (-clk_nets).
 export PRE_CTS_TCL = flow/scripts/top_htree.tcl
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable
-# A partition's own insertion, clk pin to its flops, at SS in ps. The top's
-# registers are clocked this long after the taps.
-export ROW_CLOCK_INSERTION = 205
+# A partition's own insertion, clk pin to its flops, at SS in ps: the mean
+# flop arrival less the mean tap arrival in flat timing of the routed top
+# with straight drops. The top's registers are clocked this long after the
+# taps.
+export ROW_CLOCK_INSERTION = 225
 # Buffers for the H-tree, smallest first, in the tree's Vt (LVT); the first
 # also serves as the delay stage ahead of the register tree.
 export TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
