@@ -75,8 +75,8 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
      - ``signoff`` timing at both corners, ports and clocks checks; flat
        timing report of the ``alert_data`` setup path and the ``hdr_dst``
        hold path. On the routed top the ports and clocks checks pass, and
-       flat timing gives ``alert_data`` setup +251.8 ps at SS and
-       ``hdr_dst`` hold +86.8 ps at SS and +52.4 ps at FF
+       flat timing gives ``alert_data`` setup +255.2 ps at SS and
+       ``hdr_dst`` hold +99.8 ps at SS and +52.7 ps at FF
        (``runs/flat_timing_final.txt``).
    * - DR-6
      - Key 5 crosses on the header just before an advance. The rows drop

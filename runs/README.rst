@@ -139,6 +139,20 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - M6 at the clock pins, accepted
      - 0 after detailed routing
      - 150,023 instances flat
+   * - ``top_route`` matched, new grid
+     - top routed to GDS, stopped before sign-off (slew)
+     - sign-off passes
+     - sign-off passes
+     - M6 at the clock pins, accepted
+     - 0 after detailed routing
+     - 
+   * - ``top_route`` slew margin
+     - top routed to GDS (``build/flow/sps_top``)
+     - flow +8.4 / 0; flat -5.8 / -100.7 at SS; sign-off passes
+     - flow +2.9 at FF; flat +4.0 at FF; sign-off passes
+     - M6 at the clock pins, accepted
+     - 0 after detailed routing
+     - 13,346, 2,016 um2
    * - ``row_route`` sign-off
      - row full sign-off from a clean clone of 7e981cb
      - sign-off +3.0

@@ -30,10 +30,11 @@ fail, as well as on the design.
      - ten runs pass (``runs/bench.rst``)
      - corrupted vectors each give ``BENCH FAIL`` (``runs/bench.rst``)
    * - ``scripts/scan_shift.sh``
-     - row placed in this session: chains of 3,694 (``clk``) and 59
-       (``ring_clk``) flops pass. Top placed before the stitch fix: fails
-       on the net that drove ``scan_out[N]`` under the port's name; a copy
-       with those nets renamed passes (31,981 and 547 flops)
+     - routed row: chains of 3,694 (``clk``) and 59 (``ring_clk``) flops
+       pass. Routed top with the routed row (``build/flow/sps_top``, each
+       chain entering through a top register): chains of 31,981 and 547
+       flops pass. An earlier top, placed before the stitch fix, failed on
+       the net that drove ``scan_out[N]`` under the port's name
      - ``tests/scan/bad_inputs.sh``: a chain expected one flop long, a wrong
        parity, a cut SI, a cut SE, a flop moved to ``ring_clk``, a clock
        gate's SE cut and a net renamed ``scan_out[1]`` each fail

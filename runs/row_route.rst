@@ -126,3 +126,21 @@ flow's SPEF, setup at SS is +1.3 ps and hold at FF +6.0 ps.
      - 8.2%
      - 
      - 7.9%
+
+Row results removed and rebuilt
+-------------------------------
+
+The top's chain entry changed ``flow/scripts/scan_stitch.tcl``, which the
+row's placement also sources. The next ``make`` through the row's targets
+found the hook's content changed, as ``flow/stage_sync.sh`` should, and
+removed the row's results from placement on::
+
+   stage_sync: sps_row place rerun, inputs changed, 19 files removed
+
+The row takes the script's other branch, so it was rebuilt from placement
+to GDS with the same settings and eight threads (``make -f flow/flow.mk
+row-final``, no detailed-routing violations). Its views, written again
+into a separate folder, are byte for byte those of the fourth routed row
+(LEF, pin LEF and all three Liberty files), so the top's views and flow
+results stand. The row's whole sign-off was run again on the rebuilt row
+(``build/signoff/row_full6``).

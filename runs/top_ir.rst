@@ -47,12 +47,71 @@ The 4.9 um strip between the north rows and the die edge then held only
 the VDD group on M8, and there was no room for a VSS strap to join the M5
 straps there. The trial was stopped and the grid left as it was.
 
+Second grid
+-----------
+
+A second trial kept pdngen's channel repair satisfied by leaving the
+core grid's M8 as it was, which pdngen removes over the rows in any case,
+and added three things (``flow/scripts/top_pdn.tcl``):
+
+* M9 straps 1.6 um wide, 32 to a column step (5.346 um a net, four times
+  the metal), placed so that a gap of 1.07 um is centred on each
+  partition's clock pin, where its M7 drop runs.
+* A row grid with 1 um M8 straps midway between the rows' M6 straps.
+  Wider straps (1.2 to 1.6 um) made pdngen drop every M6 to M9 stack, and
+  the rows were left unconnected (PSM-0069 in a scratch run).
+* Via stacks of at most four cuts across at a 0.114 um pitch, which keeps
+  the M6 pads 0.37 um high and the M7 pads 0.63 um wide, under the deck's
+  0.64 um, and the V6 cuts 82 nm apart.
+
+The bump array moved to the new M9 pitch: 42.768 um (eight strap periods),
+each pad over three straps of its own net. The whole sign-off run of the
+routed top (``build/signoff/top_full3``) then read::
+
+   PASS  drc          3 of 3 items passed, 2252 s
+   OPEN  ir           1 of 2 items passed, 1658 s
+           fail drop/VDD: 1.9169 % (at most 1.5), 13.4 mV at u_header.east_key[2]$_DFF_P_ (124.659, 170.91)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first grid
+     - second grid
+   * - VDD drop
+     - 6.02%
+     - 1.92%
+   * - VSS drop
+     - 5.90%
+     - under 1.5%
+   * - VDD nodes over 1.0%
+     - 64,595
+     - 88, all on one rail
+   * - DRC markers judged
+     - M6.W.2 354, M7.W.2 315, V6.S 31,203
+     - none
+
+Every VDD node above 1.0% lies on the spine's lowest cell row, at
+y = 170.91 um. pdngen removed that rail's vias to M5 along the whole
+spine::
+
+   [WARNING PDN-0195] Removing 7 via(s) between M2 and M5 at (124.6920 um, 170.9130 um) for VDD
+
+so those cells draw their current along M1 and M2 from the rows above.
+The rest of the die is within 1.0%.
+
+That run is not the grid's verdict. It started while the row's own run
+on the rebuilt row GDS was still going, so sign-off counted each row only
+with its Liberty power::
+
+   note: the power of sps_row is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+and the total came to 5.5 mW instead of about 1 W. Power and IR were run
+again once the row had passed (``build/signoff/top_ir3``).
+
 Next
 ----
 
-A grid with several times the metal must interleave the nets finely on M8
-and M9 (straps of at most 1.8 um with 1 um gaps fit both nets into the edge
-strips), keep its M8 pitch in step with the rows' 5.376 um M6 strap period
-so that every row strap still gets via stacks, and leave the H-tree drops
-a clear M7 column over each partition. The bump pitch must divide the new
-strap period. The top IR item stays open in ``signoff/pending`` until then.
+The lowest spine row needs its own path to M5: a spine that starts 0.7 um
+further from the rows' halo, or M5 vias that stop short of it. The top
+IR item stays open in ``signoff/pending`` until then.

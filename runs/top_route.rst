@@ -218,3 +218,79 @@ registers were matched with placement estimates that put the taps 120 ps
 late. The top's registers sat 42 ps after the partitions' flops on
 average (498.2 against 456.2 ps). Scan shift passes on this routed top
 (31,981 and 547 flops).
+
+Register match, new grid and slew margin
+----------------------------------------
+
+The post-tree hook matched the top's registers with placement estimates
+that put the taps at 354 ps, where the routed taps arrive at 231 ps: the
+estimator takes the H-tree's nets for signal nets at the platform's
+average wire, and the clock nets at 51 ohm/um. Estimated with M7 for the
+H-tree and M5 for the register trees, the placed tree read taps at
+234.1 ps and registers at 508.3 ps, against 231.4 and 498.2 ps routed.
+Repair and legalization after the match had also moved the registers by
+61 ps. ``top_post_cts.tcl`` now repairs first and matches last, with that
+estimate, and the target is the partitions' insertion measured flat
+(456.2 ps mean flop arrival less 231.4 ps mean tap arrival, about 225 ps).
+The hook logged::
+
+   [INFO FLW-1112] Top clock: taps at 234.1 ps, registers at 467.2 ps for 459.5 ps, 3 delay stages.
+
+The same run carried the new top grid (``runs/top_ir.rst``) and an
+equivalence setting that holds the partitions' scan inputs at 0, since
+each chain now enters through a top register. Its first whole sign-off
+attempt lost the row's results (see ``runs/row_route.rst``) and also
+showed two slew misses on long nets from the south ring pins. Global
+route's repair now keeps a 20% slew margin (``top_pre_grt.tcl``), which
+found 22 nets and buffered 21, and the top was routed again from its
+clock tree (``build/flow/sps_top``, no detailed-routing violations).
+
+.. list-table:: Flat timing, SS (FF)
+   :header-rows: 1
+
+   * - figure
+     - straight drops
+     - matched, new grid
+     - limit
+   * - tap spread
+     - 7.9 (6.7) ps
+     - 9.0 (6.8) ps
+     - 15 ps
+   * - insertion
+     - 488.0 ps
+     - 444.1 ps
+     - 595 ps
+   * - flop skew
+     - 80.5 (39.3) ps
+     - 50.5 (60.6) ps
+     - 100 ps
+   * - setup WNS, func
+     - +13.5 ps
+     - -5.8 ps (``alert_ready``)
+     - 0
+   * - hold WNS, func
+     - -25.9 (-15.3) ps
+     - +17.9 (+4.0) ps
+     - 0
+   * - hop ``u_row0`` into the top, hold
+     - -25.5 (-15.3) ps
+     - +48.1 (+33.7) ps
+     - 0
+   * - ``alert_data`` setup, ``hdr_dst`` hold
+     - +193.6, +36.8 (+4.1) ps
+     - +255.2, +99.8 (+52.7) ps
+     - 0
+
+The flat setup miss runs from ``alert_ready`` into the table's alert
+register, whose clock arrives 67 ps before the mean arrival of the port
+registers from which the flat SDC counts the 415 ps budget. Sign-off's
+slack check of the top alone passes it. Scan shift passes on this top
+(31,981 and 547 flops).
+
+The flow's report of the routed top (``6_final`` with its SPEF) gives
+setup +8.4 ps and hold +2.9 ps, 13,346 cells, SLVT 13.1%, and 2,523 hold
+buffers, 9.15% of the top's cell area. Of those, 805 delay the ``hdr_*``
+inputs to their registers: with a 0 ps minimum input delay from the port
+registers' mean arrival, each needs about 30 ps at FF under OCV, and the
+flow builds it from BUFx2 cells, since the platform's own delay cells
+(HB*xp67) are barred with the other *xp* cells.

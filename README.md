@@ -9,12 +9,16 @@ hardened row partition (`sps_row`) placed eight times, with 112 register-file
 macros in all.
 
 The design is **not signed off**. The row partition is routed to GDS and
-gives `SIGNOFF PASS` in a full run from a clean clone of commit `7e981cb`
-(`build/signoff/row_full5`). The top is routed to GDS with its scripted
-H-tree, and flat timing across both levels meets the insertion and flop
-skew limits but misses the tap spread (21.7 ps against 15 ps) and setup by
-30 ps on one scan input path. Its full `signoff` run is still to come
-([runs/top_route.rst](runs/top_route.rst)).
+gives `SIGNOFF PASS` (`build/signoff/row_full5`, repeated on the rebuilt
+row in `build/signoff/row_full6`). The top is routed to GDS with its
+scripted H-tree, and its whole `signoff` run (`build/signoff/top_full3`)
+passes everything but static IR drop and the slew at one ring input
+buffer. Its IR figure counted the rows at their Liberty power only and is
+being read again with the rows' own power. Flat timing across both
+levels meets the clock-tree, hold and hop targets and misses setup by
+5.8 ps on `alert_ready`. The top's hold buffers are 9.15% of its cell area
+against 8%. Each miss is listed in `signoff/pending` with its cause
+([runs/top_route.rst](runs/top_route.rst), [runs/top_ir.rst](runs/top_ir.rst)).
 
 ![Routed top level: eight row partitions around the spine](runs/sps_top_route.png)
 
@@ -22,26 +26,27 @@ skew limits but misses the tap spread (21.7 ps against 15 ps) and setup by
 
 | target | limit | measured | where |
 |---|---|---|---|
-| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | row sign-off run `row_full4` |
-| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | row sign-off run `row_full4` |
-| alert latency, contended | no limit | 23 | row sign-off run `row_full4` |
-| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | row sign-off run `row_full4` |
+| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | sign-off runs `row_full5`, `top_full3` |
+| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | sign-off runs `row_full5`, `top_full3` |
+| alert latency, contended | no limit | 23 | sign-off run `top_full3` |
+| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | sign-off run `top_full3` |
 | coverage, lines and branches | sign-off bars | 100% and 100% at both levels | [runs/bench.rst](runs/bench.rst) |
-| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +3.0 ps, hold +6.4 ps | row sign-off run `row_full4` ([runs/row_route.rst](runs/row_route.rst)) |
-| row IR drop per rail | at most 1.0% (of 2.5% in all) | passes | row sign-off run `row_full4` |
-| row DRC, LVS | no class beyond a stock block's | pass | row sign-off run `row_full4` |
-| row hold buffers | under 8% of cell area | 5.02% (1,797 buffers) | fourth routed row, `report_timing.tcl` |
-| SLVT share of cells | at most 32% | row 7.9% (routed), top 15.1% (placed) | [runs/row_route.rst](runs/row_route.rst) |
+| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +3.0 ps, hold +6.4 ps | row sign-off run `row_full5` ([runs/row_route.rst](runs/row_route.rst)) |
+| top setup and hold, every mode and corner, extracted | 0 ps or better | passes | top sign-off run `top_full3` |
+| IR drop per rail | 1.0% in a row, 1.5% at the top | row passes; top not yet read with the rows' own power (missed) | sign-off runs `row_full5`, `top_full3` ([runs/top_ir.rst](runs/top_ir.rst)) |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | sign-off runs `row_full5`, `top_full3` |
+| slew, capacitance | Liberty and sign-off limits | row passes; top one pin over, 0.360 ns against 0.32 ns (missed) | sign-off runs `row_full5`, `top_full3` |
+| hold buffers | under 8% of cell area | row 5.02%; top 9.15% (missed); both levels 5.4% | `flow/scripts/report_timing.tcl` on each routed level |
+| SLVT share of cells | at most 32% | row 7.9%, top 13.1% (routed) | `flow/scripts/report_timing.tcl` |
 | row utilization at start | 53% | 52.9% planned, 53.7% placed | `scripts/check_floorplan.tcl` |
 | M6 tracks left to the top | at least one third | 35.7% in the least period | `scripts/check_floorplan.tcl` |
-| scan shift, every chain | passes | row routed: 3,694 and 59 flops; top at its clock tree: 31,981 and 547 flops | `make scan-shift-row` |
-| cells | about 22,000 per row, 14,000 top | 16,260 per row routed, 10,337 top placed | [runs/cell_count.rst](runs/cell_count.rst) |
-| clock insertion across both levels | at most 595 ps | 507.7 ps at SS, 367.6 ps at FF | flat timing of the routed top ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
-| flop skew across both levels | at most 100 ps | 66.3 ps at SS, 96.9 ps at FF | flat timing of the routed top |
-| H-tree tap spread | at most 15 ps | 21.7 ps at SS, 22.1 ps at FF (missed) | flat timing of the routed top |
-| report hop hold, SS and FF | 0 ps or better | +44.6 ps worst (into the top) | flat timing of the routed top |
-| flat setup and hold, func | 0 ps or better | setup -30.3 ps at SS (`scan_in[0]`), hold -3.6 ps at FF (missed) | flat timing of the routed top |
-| top setup and hold, sign-off | 0 ps or better | setup -9.1 ps at SS (`alert_ready`), hold +3.2 ps | `build/signoff/top_layout` (routing, LVS, clocks and the other layout checks pass) |
+| scan shift, every chain | passes | routed row: 3,694 and 59 flops; routed top with rows: 31,981 and 547 flops | `make scan-shift-row`, `scan-shift-top` |
+| cells | about 22,000 per row, 14,000 top | 16,260 per row, 13,346 top, routed | [runs/cell_count.rst](runs/cell_count.rst) |
+| clock insertion across both levels | at most 595 ps | 444.1 ps at SS, 308.7 ps at FF | flat timing of the routed top ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
+| flop skew across both levels | at most 100 ps | 50.5 ps at SS, 60.6 ps at FF | flat timing of the routed top |
+| H-tree tap spread | at most 15 ps | 9.0 ps at SS, 6.8 ps at FF | flat timing of the routed top |
+| report hop hold, SS and FF | 0 ps or better | +33.7 ps worst (`u_row0` into the top, FF) | flat timing of the routed top |
+| flat setup and hold, every mode | 0 ps or better | setup -5.8 ps at SS (`alert_ready`, missed), hold +4.0 ps | flat timing of the routed top |
 
 ## What you need
 
@@ -113,13 +118,12 @@ known candidate.
 Closed: specification and interface, reference model, full-size RTL of both
 levels, bench with ten runs passing through `signoff` and 100% line and
 branch coverage in CI, mutants above their bars, the row routed to GDS with
-`SIGNOFF PASS`, the top routed to GDS with its scripted H-tree, scan shift
-through every chain of the routed row and of the top at its clock tree,
-flat timing of the routed design.
+`SIGNOFF PASS`, the top routed to GDS with its scripted H-tree and a whole
+`signoff` run, scan shift through every chain of both routed levels, flat
+timing of the routed design with the clock-tree targets met.
 
-Open, each listed in `signoff/pending`: the top's full `signoff` run (DRC,
-gatesim, equivalence, power and IR from bump sources were not run), the
-top's setup miss of 9.1 ps at `alert_ready`, the tap spread, the flat
-setup and hold misses, hold-buffer share at the top. The design-review
-case DR-15 has no fix yet. The specification's planned cell counts were
-not reached ([runs/cell_count.rst](runs/cell_count.rst)).
+Open, each listed in `signoff/pending`: the top's IR drop on its lowest
+spine rail, one ring input slew, the top's hold-buffer share, the flat
+setup miss at `alert_ready`, and the design-review case DR-15, which has
+no fix yet. The specification's planned cell counts were not reached
+([runs/cell_count.rst](runs/cell_count.rst)).
