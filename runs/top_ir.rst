@@ -80,13 +80,10 @@ routed top (``build/signoff/top_full3``) then read::
      - second grid
    * - VDD drop
      - 6.02%
-     - 1.92%
+     - 2.20% (``top_ir3``)
    * - VSS drop
      - 5.90%
-     - under 1.5%
-   * - VDD nodes over 1.0%
-     - 64,595
-     - 88, all on one rail
+     - 1.95% (``top_ir3``)
    * - DRC markers judged
      - M6.W.2 354, M7.W.2 315, V6.S 31,203
      - none
@@ -106,12 +103,25 @@ with its Liberty power::
 
    note: the power of sps_row is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
-and the total came to 5.5 mW instead of about 1 W. Power and IR were run
-again once the row had passed (``build/signoff/top_ir3``).
+and the total came to 5.5 mW instead of about 1 W. Power, IR and levels
+were run again once the row had passed (``build/signoff/top_ir3``)::
+
+   PASS  power        4 of 4 items passed, 624 s
+           note: each sps_row counts with the 127.4 mW of its own run
+   OPEN  ir           0 of 2 items passed, 830 s
+           fail drop/VDD: 2.1971 % (at most 1.5), 15.4 mV at u_header.east_key[2]$_DFF_P_ (124.659, 170.91)
+           fail drop/VSS: 1.952 % (at most 1.5), 13.7 mV at u_row4 (43.848, 88.4)
+   PASS  levels       1 of 1 items passed, 0 s
+
+At 1,024 mW the second grid drops 2.20% on VDD (87 nodes over 1.5%, all
+but a few on the spine rail; 1.72% elsewhere) and 1.95% on VSS at the rows'
+centres, against 6.02% and 5.90% on the first grid.
 
 Next
 ----
 
 The lowest spine row needs its own path to M5: a spine that starts 0.7 um
-further from the rows' halo, or M5 vias that stop short of it. The top
-IR item stays open in ``signoff/pending`` until then.
+further from the rows' halo, or M5 vias that stop short of it. The rows'
+centres need about a quarter less drop, from wider M8 straps over the rows
+(pdngen must then keep the M6 to M9 stacks) or a denser bump array. The
+top IR item stays open in ``signoff/pending`` until then.

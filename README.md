@@ -12,9 +12,8 @@ The design is **not signed off**. The row partition is routed to GDS and
 gives `SIGNOFF PASS` (`build/signoff/row_full5`, repeated on the rebuilt
 row in `build/signoff/row_full6`). The top is routed to GDS with its
 scripted H-tree, and its whole `signoff` run (`build/signoff/top_full3`)
-passes everything but static IR drop and the slew at one ring input
-buffer. Its IR figure counted the rows at their Liberty power only and is
-being read again with the rows' own power. Flat timing across both
+passes everything but static IR drop (2.20% VDD and 1.95% VSS against
+1.5%, `build/signoff/top_ir3`) and the slew at one ring input buffer. Flat timing across both
 levels meets the clock-tree, hold and hop targets and misses setup by
 5.8 ps on `alert_ready`. The top's hold buffers are 9.15% of its cell area
 against 8%. Each miss is listed in `signoff/pending` with its cause
@@ -33,7 +32,7 @@ against 8%. Each miss is listed in `signoff/pending` with its cause
 | coverage, lines and branches | sign-off bars | 100% and 100% at both levels | [runs/bench.rst](runs/bench.rst) |
 | row setup and hold, every mode and corner, extracted | 0 ps or better | setup +3.0 ps, hold +6.4 ps | row sign-off run `row_full5` ([runs/row_route.rst](runs/row_route.rst)) |
 | top setup and hold, every mode and corner, extracted | 0 ps or better | passes | top sign-off run `top_full3` |
-| IR drop per rail | 1.0% in a row, 1.5% at the top | row passes; top not yet read with the rows' own power (missed) | sign-off runs `row_full5`, `top_full3` ([runs/top_ir.rst](runs/top_ir.rst)) |
+| IR drop per rail | 1.0% in a row, 1.5% at the top | row passes; top 2.20% VDD, 1.95% VSS (missed; 6.02% and 5.90% before the new grid) | sign-off runs `row_full5`, `top_full3` ([runs/top_ir.rst](runs/top_ir.rst)) |
 | DRC, LVS | no class beyond a stock block's | pass at both levels | sign-off runs `row_full5`, `top_full3` |
 | slew, capacitance | Liberty and sign-off limits | row passes; top one pin over, 0.360 ns against 0.32 ns (missed) | sign-off runs `row_full5`, `top_full3` |
 | hold buffers | under 8% of cell area | row 5.02%; top 9.15% (missed); both levels 5.4% | `flow/scripts/report_timing.tcl` on each routed level |
@@ -122,8 +121,7 @@ branch coverage in CI, mutants above their bars, the row routed to GDS with
 `signoff` run, scan shift through every chain of both routed levels, flat
 timing of the routed design with the clock-tree targets met.
 
-Open, each listed in `signoff/pending`: the top's IR drop on its lowest
-spine rail, one ring input slew, the top's hold-buffer share, the flat
+Open, each listed in `signoff/pending`: the top's IR drop, one ring input slew, the top's hold-buffer share, the flat
 setup miss at `alert_ready`, and the design-review case DR-15, which has
 no fix yet. The specification's planned cell counts were not reached
 ([runs/cell_count.rst](runs/cell_count.rst)).
