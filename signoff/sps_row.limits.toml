@@ -38,3 +38,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Frozen outline: 53% starting utilization over the register files and the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 12240

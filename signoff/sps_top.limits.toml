@@ -77,3 +77,8 @@ min = 1.0
 [[goal]]
 figure = "bench_alert_latency_cycles"
 max = 22
+
+# Frozen outline: four partitions across, two high, 10.8 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 125850
