@@ -179,10 +179,56 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
      - Found later in a model run, not by the review. Forty full-bitmap
        sources repeat in a fixed round-robin of 80 cycles, a multiple of the
        eight-cycle launch limit. Each row's repeats then find the FIFO empty
-       at the same phase every round, and only 24 of the 40 sources alert
-       after 100 rounds.
+       at the same phase every round, and only a few of the 40 sources
+       ever alert.
      - moderate
-     - None yet. A randomized launch interval or a repeat that waits for
-       the next free slot would break the lock.
-     - No bench run yet; ``burst`` uses a shuffled order, under which all
-       40 alert. Open.
+     - The gap after each local launch is 8 or 9 cycles, chosen by an 8-bit
+       shift register per row that steps at each launch, so the phase moves
+       from launch to launch. This RTL change came after the freeze, and
+       the design review is its reason.
+     - ``launch_lock``: the forty sources in one fixed order for 200
+       rounds. 9 of 40 alert with the fixed gap, and the run fails on that RTL;
+       all 40 alert with the varied gap, the last in round 169. Passes
+       (``runs/bench.rst``).
+   * - DR-16
+     - Found later by reading the IR-drop report. Every register file's
+       read and write clocks were the ungated core clock, and the macro's
+       Liberty charges 1.345 pJ on each edge of each clock pin whatever the
+       enables are, about 6.5 mW a macro, most of the row's 127.4 mW.
+     - serious
+     - Each macro port's clock passes a clock gate of its own, enabled by
+       the port's enable and transparent in ``shift``. The gates stand
+       beside the clock pins and keep the macros' early clock. This RTL
+       change came after the freeze, and the IR-drop report is its reason.
+     - Row rebuild: ROW_POWER_RESULT
+   * - DR-17
+     - Found later by reading the grid. The spine's lowest VDD rail
+       (y = 170.91 um) has no vias to M5, because pdngen removed them
+       (PDN-0195), and it reads the top's worst VDD drop.
+     - moderate
+     - Not fixed yet.
+     - Open, listed in ``signoff/pending`` under ``sps_top:ir``.
+   * - DR-18
+     - Found later by reading the hold repair. 805 of the top's 2,523 hold
+       buffers delay the ``hdr_*`` inputs with BUFx2 chains, because the
+       platform bars the HB delay cells with every ``*xp*`` cell. The top's
+       hold buffers were 9.15% of its cell area against 8%.
+     - moderate
+     - The top's hold repair may use the HB delay cells. The other hold
+       buffers are not yet traced to their cause.
+     - TOP_HOLD_RESULT
+   * - DR-19
+     - Found later by reading flat timing. The alert register's clock
+       arrives 67 ps before the mean of the port registers, outside their
+       30 ps window, which gives the flat setup miss from ``alert_ready``.
+     - moderate
+     - Not fixed yet.
+     - Open, listed in ``signoff/pending`` under ``flat_timing``.
+   * - DR-20
+     - Found later by reading the slew report. The input buffer of
+       ``ring_in_data[1]`` stood 152 um from its pin, and the port's own
+       net missed the slew limit.
+     - minor
+     - Each input port's buffer is placed at its pin after the clock tree,
+       and repair splits the long net that it drives.
+     - TOP_SLEW_RESULT

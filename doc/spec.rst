@@ -226,11 +226,24 @@ row queues reports in a 16-entry FIFO:
 
 Each row has one chain register. In each cycle it takes the report that
 arrives from the upstream row if there is one. Otherwise it takes the head
-of the local FIFO, provided no local report was launched in the previous
-seven cycles. This limit of one local launch per eight cycles keeps chain
-slots free for every row while repeats flow. A local report whose FIFO is
-empty, with no report passing and the limit clear, goes to the chain
-register in the cycle after it is decoded without waiting in the FIFO.
+of the local FIFO, provided the launch limit is clear. After a local
+launch at edge *t*, the next one can come at edge *t* + 8 or *t* + 9. This
+limit of one local launch per eight or nine cycles keeps chain slots free
+for every row while repeats flow. A local report whose FIFO is empty, with
+no report passing and the limit clear, goes to the chain register in the
+cycle after it is decoded without waiting in the FIFO.
+
+The gap after each launch is 8 cycles plus bit 0 of a row's launch
+sequence, an 8-bit linear feedback shift register with the polynomial
+x\ :sup:`8` + x\ :sup:`6` + x\ :sup:`5` + x\ :sup:`4` + 1. It shifts left
+by one at every local launch, taking bit 7 XOR bit 5 XOR bit 4 XOR bit 3
+into bit 0, and the gap uses bit 0 from before the shift. ``rst_n`` loads
+it with 0x80 + ``row_id``, and an epoch change leaves it as it is. A fixed
+gap locked onto traffic whose period was a multiple of it. In the bench's
+``launch_lock`` run, forty sources repeating in a fixed order every 80
+cycles then found each row's FIFO empty at the same phase in every round,
+and only 9 of them alerted in 200 rounds. The varied gap moves that phase
+from launch to launch, and all 40 alert.
 
 Room and emptiness are judged on the FIFO's occupancy before the edge, so
 an entry that leaves at the same edge makes no room for a new one. This
@@ -620,11 +633,17 @@ own registers hang on a branch at the root, behind delay stages that place
 them 205 ps after the taps at SS, the routed partition's mean flop arrival
 from its clock pin.
 
-Inside a partition the register files are clocked ahead of the flops. Each
-macro has its own buffer beside its clock pins, and each column of macros a
-buffer driven from the clock port, so the macros see the clock about 50 ps
-before the flops at FF. Their 50 ps input hold is met that way, and every
-macro input comes straight from a flop, so setup has room for it.
+Inside a partition the register files are clocked ahead of the flops.
+Each macro's read clock and write clock pass a clock gate of their own,
+placed beside the clock pins and enabled by the macro's read enable or
+write enable. A bank that is neither read nor written in a cycle thus sees
+no clock edge. This matters for power, because the register file's Liberty
+charges 1.345 pJ on each edge of each clock pin whatever its enables are,
+about 6.5 mW a macro at 1.2 GHz with an ungated clock. The gates are
+transparent in ``shift``. Each column of macros has a buffer driven from
+the clock port that clocks its gates, so the macros see the clock about
+50 ps before the flops at FF. Their 50 ps input hold is met that way, and
+every macro input comes straight from a flop, so setup has room for it.
 
 Power
 ~~~~~

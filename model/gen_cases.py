@@ -367,24 +367,28 @@ def stall(bitmap_w=32, verbose=False):
     for key in sources:
         send(s, key, dests, range(15, width), ready=False)
 
-    def extra_header(ready):
+    def extra_header(ready, ceiling):
         nonlocal turn
         key = extra[turn % 2]
         turn += 1
         pos = positions[key]
-        if pos < width:
+        if pos < ceiling:
             positions[key] = pos + 1
         else:
-            pos = rng.randrange(width)
+            pos = rng.randrange(ceiling)
         s.cycle(1, key, dests.at(pos), ready=ready)
 
+    # Keep the two sources below the fourth-lowest threshold during the stall.
+    # Each then reports from three rows only and never reaches agreement, so
+    # the two evict each other whatever order the rows' launches take.
+    ceiling = sorted(thresholds)[sm.DEFAULT_AGREE - 1] - 1
     replaced = s.sys.engine.replaced
     while s.sys.engine.t - start < 2000:
-        extra_header(False)
+        extra_header(False, ceiling)
     if s.sys.engine.replaced - replaced < 100:
         raise ScenarioError("stall: the two sources do not evict each other")
     for _ in range(400):
-        extra_header(True)
+        extra_header(True, width)
         s.wait(1)
     s.drain()
     alerted = set(data & ((1 << 64) - 1) for _, data in s.alert_log)
@@ -453,7 +457,7 @@ def burst(bitmap_w=32, verbose=False):
         if set(forty) <= seen or rounds >= 40:
             break
         rounds += 1
-        # Send in a new order each round; a fixed order locks onto the launch limit
+        # Send in a new order each round; launch_lock keeps one fixed order
         order = forty[:]
         rng.shuffle(order)
         for key in order:
@@ -464,6 +468,41 @@ def burst(bitmap_w=32, verbose=False):
         raise ScenarioError("burst: not every one of the forty sources alerts")
     if not any(row.dropped for row in s.sys.engine.rows):
         raise ScenarioError("burst: the forty sources should overflow a FIFO")
+    s.hold(0)
+    status_checks(s)
+    s.end()
+    return s
+
+
+def launch_lock(bitmap_w=32, verbose=False):
+    s = Scenario("launch_lock", bitmap_w, verbose)
+    rng = random.Random(0x5eed0a)
+    keys = Keys(rng)
+    dests = Dests(rng, s.params)
+    width = s.params.bitmap_w
+    s.reset_both(valid=1, src=rng.getrandbits(64), dst=rng.getrandbits(128))
+
+    s.section(1, "forty sources fill their bitmaps with the threshold at %d" % width)
+    write_config(s, all_rows(sm.A_THRESH, width))
+    forty = [keys.fresh() for _ in range(40)]
+    for key in forty:
+        send(s, key, dests, range(width))
+    s.drain()
+    s.hold(0)
+    status_checks(s)
+
+    s.section(2, "200 rounds of the forty in one fixed order, a header every other cycle")
+    # The round of 80 cycles is a multiple of the shortest launch gap
+    first = len(s.alert_log)
+    for _ in range(200):
+        for key in forty:
+            s.cycle(1, key, dests.at(rng.randrange(width)))
+            s.cycle(0)
+    s.drain()
+    seen = set(data & ((1 << 64) - 1) for _, data in s.alert_log[first:])
+    missing = [key for key in forty if key not in seen]
+    if missing:
+        raise ScenarioError("launch_lock: %d of the forty sources do not alert" % len(missing))
     s.hold(0)
     status_checks(s)
     s.end()
@@ -896,6 +935,7 @@ SCENARIOS = {
     "table": table,
     "stall": stall,
     "burst": burst,
+    "launch_lock": launch_lock,
     "resets": resets,
     "ring": ring,
 }

@@ -25,8 +25,10 @@ SCRUB_DONE_LAG = 0
 # the last change.
 SCRUB_DONE_STAGES = 1
 EPOCH_GUARD = 8
-# One local launch per this many cycles
+# Shortest gap between local launches; bit 0 of the launch sequence adds one
 LAUNCH_GAP = 8
+# Launch sequence after rst_n, with row_id in the low bits
+LAUNCH_SEQUENCE_RESET = 0x80
 # FIFO room and emptiness are judged on the occupancy before the edge,
 # without the entry that leaves at the same edge.
 FIFO_COUNT_BEFORE_POP = True
@@ -203,6 +205,8 @@ class Row:
         self.fifo = []
         self.chain_reg = None
         self.last_launch = None
+        self.launch_gap = LAUNCH_GAP
+        self.launch_sequence = LAUNCH_SEQUENCE_RESET | self.row_id
         self.epoch = 0
         self.scrub_ptr = 0
         self.scrub_active = False
@@ -260,16 +264,16 @@ class Row:
             self.fifo = []
         else:
             before = len(self.fifo)
-            clear = self.last_launch is None or t - self.last_launch >= LAUNCH_GAP
+            clear = self.last_launch is None or t - self.last_launch >= self.launch_gap
             report = self.report_reg
             if upstream is not None:
                 chain_next = upstream
             elif clear and self.fifo:
                 chain_next = self.fifo.pop(0)
-                self.last_launch = t
+                self.launch(t)
             elif clear and report is not None:
                 chain_next = report[1:]
-                self.last_launch = t
+                self.launch(t)
                 self.posted = (self.posted + 1) & 0xFFFF
                 report = None
             if report is not None:
@@ -318,14 +322,22 @@ class Row:
         self.report_reg = report_next
         self.chain_reg = chain_next
 
+    def launch(self, t):
+        """Local launch at edge t: set the next gap, then shift the launch sequence."""
+        sequence = self.launch_sequence
+        self.last_launch = t
+        self.launch_gap = LAUNCH_GAP + (sequence & 1)
+        feedback = ((sequence >> 7) ^ (sequence >> 5) ^ (sequence >> 4) ^ (sequence >> 3)) & 1
+        self.launch_sequence = ((sequence << 1) | feedback) & 0xFF
+
     def state(self, t):
-        gap = LAUNCH_GAP if self.last_launch is None else min(LAUNCH_GAP, t - self.last_launch)
+        wait = 0 if self.last_launch is None else max(0, self.launch_gap - (t - self.last_launch))
         done_at = None if self.scrub_done_at is None else self.scrub_done_at - t
         return (tuple(self.cells), self.in_reg, self.idx_reg, self.addr_reg, self.data_reg,
                 self.res_reg, self.fwd1, self.fwd2, self.report_reg, tuple(self.fifo),
-                self.chain_reg, gap, self.epoch, self.scrub_ptr, self.scrub_active,
-                self.scrub_done, done_at, self.posted, self.dropped, self.threshold,
-                self.report_enable)
+                self.chain_reg, wait, self.launch_sequence, self.epoch, self.scrub_ptr,
+                self.scrub_active, self.scrub_done, done_at, self.posted, self.dropped,
+                self.threshold, self.report_enable)
 
 
 class Engine:

@@ -45,7 +45,8 @@ module sps_row_report #(
   logic               push;
   logic               pop;
   logic               launch;
-  logic [2:0]         launch_wait;
+  logic [3:0]         launch_wait;
+  logic [7:0]         launch_sequence;
 
   // Test the threshold and the epoch of an update's result
   assign report_hit = result_update
@@ -78,7 +79,7 @@ module sps_row_report #(
   // Queue or launch the report
   // FIFO room is judged on its fill level before the edge, and an epoch change
   // discards the report that is waiting.
-  assign launch_ready = (launch_wait == 3'd0);
+  assign launch_ready = (launch_wait == 4'd0);
   assign room = report_first ? ~fifo_full : fifo_empty;
   assign bypass = report_valid & fifo_empty & launch_ready & ~chain_in_valid & ~epoch_flip;
   assign pop = ~fifo_empty & launch_ready & ~chain_in_valid & ~epoch_flip;
@@ -105,14 +106,26 @@ module sps_row_report #(
     .full       (fifo_full)
   );
 
-  // Hold off local launches for seven cycles after each one
+  // Hold off local launches for seven or eight cycles after each one
+  // The extra cycle follows a shift register stepped at each launch, because
+  // a fixed gap locks onto repeats that arrive with a period of a multiple of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       launch_wait <= '0;
     end else if (launch) begin
-      launch_wait <= 3'd7;
+      launch_wait <= 4'd7 + {3'd0, launch_sequence[0]};
     end else if (!launch_ready) begin
-      launch_wait <= launch_wait - 3'd1;
+      launch_wait <= launch_wait - 4'd1;
+    end
+  end
+
+  // Step the launch sequence, x^8 + x^6 + x^5 + x^4 + 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_sequence <= {5'b10000, row_id};
+    end else if (launch) begin
+      launch_sequence <= {launch_sequence[6:0],
+                          launch_sequence[7] ^ launch_sequence[5] ^ launch_sequence[4] ^ launch_sequence[3]};
     end
   end
 

@@ -6,7 +6,10 @@ signoff/sps_top.toml --only lock,design,bench,mutants`` and ``signoff run
 signoff/sps_row.toml --only lock,design,bench,mutants`` on the sources of
 commit ``1f4235f`` with the bench as it stands here. The row is tested where
 it stands, as the eight copies inside the top. All ten runs pass on both
-levels. They simulate 1.115 ms in all, 47 us more than before the checks
+levels. The eleventh run, ``launch_lock``, came with the varied launch gap,
+and the bench as it stands here (eleven runs) passed in
+``build/signoff/bench_dr15_new`` on the top. Its mutant runs are listed in
+``runs/README.rst`` with the commit that they ran on. They simulate 1.115 ms in all, 47 us more than before the checks
 for the survivors below were added. Signoff timed the simulation at 16.0 s
 in the top's run and 14.2 s in the row's (the Verilator build takes about 3
 to 10 minutes, with the machine's load).
@@ -21,7 +24,7 @@ to 10 minutes, with the machine's load).
      - 119 of 120 load, directed latency for agreement 1 to 8, back-to-back
        header rate, contended latency
      - pass; ``header_rate`` 1.000, ``alert_latency_cycles`` 20,
-       ``contended_latency_cycles`` 23
+       ``contended_latency_cycles`` 24 (23 before the varied launch gap)
    * - ``same_cell``
      - hits on one cell at gaps 0 to 4, two keys sharing a cell
      - pass
@@ -46,6 +49,11 @@ to 10 minutes, with the machine's load).
      - 16 keys on consecutive headers with no drop (DR-3), 40 full bitmaps
        (DR-12)
      - pass
+   * - ``launch_lock``
+     - 40 full bitmaps repeated for 200 rounds in one fixed order of 80
+       cycles (DR-15)
+     - pass in ``bench_dr15_new``, with the launch sequence in the RTL; fails
+       in ``bench_dr15_old`` on the fixed gap of commit ``e0f1c6b``
    * - ``resets``, seeds 1 and 2
      - each reset alone in mid-traffic, both together, minimum lengths,
        access in the first cycles after release, reset in each cycle of a
@@ -180,11 +188,12 @@ the bench and are listed as such.
 Weaknesses found by probing
 ---------------------------
 
-* If the forty full-bitmap sources of the ``burst`` case repeat in a fixed
-  round-robin whose round is a multiple of eight cycles, the rows' launch
-  limits lock in phase with it, and in a model run only 24 of the 40 sources
-  alerted after 100 rounds. With a shuffled order and random gaps all 40
-  alert within about 16 rounds. ``burst`` uses the shuffled order, so this
-  case is not covered by the bench and remains open.
+* The phase lock of the launch limit (DR-15), found first in a model run,
+  is now covered by ``launch_lock``. With the fixed gap of eight cycles
+  only 9 of its 40 sources alert in 200 rounds, and that bench run fails on
+  the fixed-gap RTL (``build/signoff/bench_dr15_old``: ``workload``,
+  ``same_cell``, ``table``, ``stall``, ``burst`` and ``launch_lock`` fail).
+  With the varied gap all 40 alert, the last in round 169, and all eleven
+  runs pass (``build/signoff/bench_dr15_new``).
 * The scrub figure is measured through ring snapshots, about 145 clock
   edges apart, because the bench may not look inside the design.

@@ -368,8 +368,8 @@ def test_repeats_enter_only_an_empty_fifo_and_firsts_drop_when_full():
         row.edge(t, (False, 0, 0, 0), passing)
         t += 1
     assert (row.posted, row.dropped, len(row.fifo)) == (16, 24, 16)
-    # Without passing reports the FIFO drains one report per eight cycles
-    for _ in range(16 * 8):
+    # Without passing reports the FIFO drains one report per eight or nine cycles
+    for _ in range(16 * 9):
         row.edge(t, (False, 0, 0, 0), None)
         t += 1
     assert not row.fifo
@@ -382,22 +382,104 @@ def test_repeats_enter_only_an_empty_fifo_and_firsts_drop_when_full():
     assert (row.posted, row.dropped, len(row.fifo)) == (17, 24, 1)
 
 
-def test_one_local_launch_per_eight_cycles():
-    params = sm.Params(32)
-    row = sm.Row(0, params)
+LAUNCH_POLY = 0x171
+LAUNCH_TAPS = 0xB8
+
+
+def expected_gaps(row_id, count):
+    """Gaps after each launch from a Fibonacci form of the launch sequence."""
+    sequence = 0x80 + row_id
+    gaps = []
+    for _ in range(count):
+        gaps.append(8 + (sequence & 1))
+        feedback = bin(sequence & LAUNCH_TAPS).count("1") & 1
+        sequence = ((sequence << 1) | feedback) & 0xFF
+    return gaps
+
+
+def launch_edges(row_id, reports=12, cycles=140):
+    row = sm.Row(row_id, sm.Params(32))
     row.threshold = 1
     launches = []
-    t = 0
-    for key in range(6):
-        row.edge(t, (True, 0, 0, key), None)
-        t += 1
-    for _ in range(60):
-        row.edge(t, (False, 0, 0, 0), None)
+    for t in range(cycles):
+        relay = (True, 0, 0, t) if t < reports else (False, 0, 0, 0)
+        row.edge(t, relay, None)
         if row.chain_reg is not None:
             launches.append(t)
-        t += 1
-    assert len(launches) == 6
-    assert all(b - a == 8 for a, b in zip(launches, launches[1:]))
+    return launches
+
+
+def check_launch_gaps():
+    for row_id in range(sm.ROWS):
+        launches = launch_edges(row_id)
+        assert len(launches) == 12
+        gaps = [b - a for a, b in zip(launches, launches[1:])]
+        assert gaps == expected_gaps(row_id, 11), "row %d" % row_id
+
+
+def test_launch_sequence_polynomial_is_primitive():
+    assert is_primitive(LAUNCH_POLY)
+    row = sm.Row(5, sm.Params(32))
+    seen = set()
+    for t in range(255):
+        seen.add(row.launch_sequence)
+        row.launch(t)
+    assert len(seen) == 255 and row.launch_sequence == 0x85
+
+
+def test_local_launch_gap_follows_the_launch_sequence():
+    check_launch_gaps()
+
+
+def launch_after_shift(self, t):
+    sequence = self.launch_sequence
+    feedback = bin(sequence & LAUNCH_TAPS).count("1") & 1
+    self.launch_sequence = ((sequence << 1) | feedback) & 0xFF
+    self.last_launch = t
+    self.launch_gap = 8 + (self.launch_sequence & 1)
+
+
+def launch_fixed_gap(self, t):
+    ORIGINAL_LAUNCH(self, t)
+    self.launch_gap = 8
+
+
+ORIGINAL_LAUNCH = sm.Row.launch
+
+
+@pytest.mark.parametrize("mutant", [launch_after_shift, launch_fixed_gap])
+def test_launch_gap_check_fails_on_mutants(monkeypatch, mutant):
+    monkeypatch.setattr(sm.Row, "launch", mutant)
+    with pytest.raises(AssertionError):
+        check_launch_gaps()
+
+
+def test_launch_sequence_kept_over_an_epoch_change_and_loaded_by_reset():
+    engine = sm.Engine(32)
+    row = engine.rows[3]
+    row.launch(0)
+    row.launch(9)
+    sequence = row.launch_sequence
+    row.edge(20, (False, 1, 0, 0), None)
+    row.edge(21, (False, 1, 0, 0), None)
+    assert row.epoch == 1 and row.launch_sequence == sequence
+    engine.reset()
+    assert [r.launch_sequence for r in engine.rows] == [0x80 + r for r in range(sm.ROWS)]
+
+
+def test_row_state_holds_the_launch_sequence_and_the_wait():
+    params = sm.Params(32)
+    first, second = sm.Row(0, params), sm.Row(0, params)
+    first.launch(10)
+    second.launch(10)
+    second.launch_sequence ^= 0x40
+    assert first.state(30) != second.state(30)
+    second.launch_sequence ^= 0x40
+    # Row 1 waits nine cycles after its first launch, row 0 eight
+    third = sm.Row(1, params)
+    third.launch(10)
+    assert first.state(17)[11] == 1 and third.state(17)[11] == 2
+    assert first.state(18)[11] == 0 and third.state(19)[11] == 0
 
 
 def test_passing_report_has_priority():
