@@ -115,6 +115,7 @@ module sps_row #(
   ) u_pipe (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .row_id        (core_row_id),
     .in_valid      (in_valid),
     .in_epoch      (in_epoch),

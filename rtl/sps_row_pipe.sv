@@ -8,6 +8,7 @@ module sps_row_pipe #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [2:0]        row_id,
   input  logic              in_valid,
   input  logic              in_epoch,
@@ -185,13 +186,14 @@ module sps_row_pipe #(
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar word = 0; word < WORDS; word++) begin : g_word
       sps_ram_128x64 u_ram (
-        .clk     (clk),
-        .rd_en   (bank_read[bank]),
-        .rd_addr (index_cell[6:0]),
-        .rd_data (bank_data[bank][64 * word +: 64]),
-        .wr_en   (bank_write[bank]),
-        .wr_addr (result_index[6:0]),
-        .wr_data (write_data[64 * word +: 64])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .rd_en       (bank_read[bank]),
+        .rd_addr     (index_cell[6:0]),
+        .rd_data     (bank_data[bank][64 * word +: 64]),
+        .wr_en       (bank_write[bank]),
+        .wr_addr     (result_index[6:0]),
+        .wr_data     (write_data[64 * word +: 64])
       );
     end
   end

@@ -4,33 +4,45 @@
 # The register files take 50 ps of hold on every input and give read data
 # 218 ps after their clock at every corner. Their inputs come straight from
 # flops, so clocking them ahead of the register tree covers that hold
-# without buffers, and the read path gains the same time. Each clock pin
-# loads 25 fF, so every macro gets a buffer beside its clock pins, and each
-# column a buffer that drives them from the clock port.
+# without buffers, and the read path gains the same time. Each macro port
+# has a clock gate of its own beside its clock pin, and each column a
+# buffer that drives the gates from the clock port.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 set column_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macro_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 
-# Group the macros by column
+# Find each macro's two clock gates and group the macros by column
 set columns {}
+set gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set pair {}
   foreach name {rclk wclk} {
-    set iterm [$inst findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
-      utl::error FLW 1112 "Register file clocks: [$inst getName]/$name is missing or still connected."
+    set gate NULL
+    set net [[$inst findITerm $name] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
+      }
     }
+    if {$gate eq "NULL" || [[$gate findITerm CLK] getNet] ne "NULL"} {
+      utl::error FLW 1112 "Register file clocks: [$inst getName]/$name has no clock gate, or its gate is still on the tree."
+    }
+    lappend pair $gate
   }
+  dict set gates $inst $pair
   dict lappend columns [lindex [$inst getLocation] 0] $inst
 }
 
-# Find a place for a macro's clock buffer
-# The buffer stands a few microns into the logic band beside the clock
-# pins. Right at the macro's edge the supply rails end and are fed from one
-# side only, and the buffers there read the row's worst IR drop.
+# Find a place for a macro's clock gates
+# The gates stand a few microns into the logic band beside the clock pins,
+# one above the other. Right at the macro's edge the supply rails end and
+# are fed from one side only, and cells there read the row's worst IR drop.
 set inset [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
-proc clock_buffer_site {inst inset} {
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc clock_gate_site {inst inset} {
   set box [[$inst findITerm rclk] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -41,7 +53,7 @@ proc clock_buffer_site {inst inset} {
   return [list [expr {$pin_x + $inset}] $pin_y]
 }
 
-# Drive each column and each macro
+# Drive each column's gates and place them
 set column 0
 dict for {x insts} $columns {
   set column_net [odb::dbNet_create $block macro_clk_$column]
@@ -52,22 +64,18 @@ dict for {x insts} $columns {
 
   set sum_y 0
   foreach inst $insts {
-    lassign [clock_buffer_site $inst $inset] site_x site_y
+    lassign [clock_gate_site $inst $inset] site_x site_y
     incr sum_y $site_y
-    set name [$inst getName]
-    regsub -all {[^A-Za-z0-9]+} $name _ name
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $macro_master ${name}_clkbuf]
-    [$buffer findITerm A] connect $column_net
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm rclk] connect $net
-    [$inst findITerm wclk] connect $net
-    $buffer setLocation $site_x $site_y
-    $buffer setPlacementStatus PLACED
+    set offset 0
+    foreach gate [dict get $gates $inst] {
+      [$gate findITerm CLK] connect $column_net
+      $gate setLocation $site_x [expr {$site_y + $offset}]
+      $gate setPlacementStatus PLACED
+      incr offset $row_height
+    }
   }
   $column_buffer setLocation $site_x [expr {$sum_y / [llength $insts]}]
   $column_buffer setPlacementStatus PLACED
-  utl::info FLW 1113 "Register file clocks: column $column drives [llength $insts] macros."
+  utl::info FLW 1113 "Register file clocks: column $column drives the gates of [llength $insts] macros."
   incr column
 }
