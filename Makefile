@@ -126,3 +126,4 @@ place: row-check top-check early-row early-top-placed
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/elab $(BUILD)/fourstate $(BUILD)/scan
+include flow/handoff.mk

@@ -1,0 +1,483 @@
+Dunedin-SPS integration
+=======================
+
+Dunedin-SPS is delivered as one hard block, ``sps_top``, built in ASAP7 for
+a 1.2 GHz core clock. It contains the spine logic, the H-tree, the top power
+grid and eight copies of the hardened row partition ``sps_row`` (``u_row0``
+to ``u_row7``), each with 14 register-file macros. You place ``sps_top`` in
+the chip as a macro, supply it from a micro-bump array over it, and connect
+its signal pins on the west and south edges. This guide gives what you need
+for that and names the run behind every figure. Port behaviour and the ring
+registers are in ``interface.rst``.
+
+Figures marked *hand-off run* come from ``make handoff-views`` on the routed
+databases that the sign-off runs ``row_full6`` and ``top_full3`` judged
+(``runs/handoff.rst``). Both levels are being rebuilt, so the release
+figures are collected at the end of this guide, where the release run has
+yet to fill them in.
+
+Outline and pins
+----------------
+
+The block is 344.736 um wide and 365.040 um high, with its origin at the
+lower left corner. Its abstract (``sps_top.lef``) obstructs M1 to M9 over
+the whole outline, so no routing layer is left free for the chip over the
+block. The block uses M1 to M7 for signals and M8 and M9 for its grid, and
+the supply pins are its M9 straps. The abstract defines no halo. No
+spacing to neighbouring blocks has been checked, because no chip-level
+DRC has been run.
+
+.. list-table:: Signal pins (``sps_top.pins.csv`` of the hand-off run)
+   :header-rows: 1
+
+   * - pins
+     - side
+     - layer
+     - position (um)
+   * - ``clk``
+     - west
+     - M6
+     - y = 182.480, on the spine axis
+   * - ``rst_n``, ``alert_ready``, ``alert_valid``, ``alert_data``
+     - west
+     - M6
+     - y = 174.800 to 190.352
+   * - ``hdr_valid``, ``hdr_src``, ``hdr_dst``
+     - west
+     - M4
+     - y = 168.636 to 196.284
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - south
+     - M5
+     - x = 168.300 to 175.020
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x = 175.212 to 175.980
+
+Power
+-----
+
+``VDD`` and ``VSS`` are 64 M9 straps each, 1.6 um wide (0.8 um at the
+edge), running from y = 1.071 um to 363.969 um at a pitch of 5.346 um per
+net. You supply them from
+the bump array of the specification, one square array per rail. Every
+16 um pad lies over three M9 straps of its own net, and sign-off feeds each
+of those straps at three points under the pad, 576 points per rail
+(``signoff/sps_top.bumps.toml``, written by ``scripts/bump_sources.tcl``).
+
+.. list-table:: Supply bumps
+   :header-rows: 1
+
+   * - rail
+     - first pad centre (um)
+     - pitch
+     - pads
+     - pad size
+   * - ``VDD``
+     - (10.460, 22.140)
+     - 42.768 um in x and y
+     - 8 x 8
+     - 16 um
+   * - ``VSS``
+     - (29.171, 43.524)
+     - 42.768 um in x and y
+     - 8 x 8
+     - 16 um
+
+The static IR-drop limit is 2.5% per rail at 0.7 V, shared as 1.0% inside
+a partition and 1.5% at the top. Power is that of the workload bench at TT.
+Currents are the power over 0.7 V.
+
+.. list-table:: Supply current and IR drop
+   :header-rows: 1
+
+   * - level
+     - power
+     - current
+     - limit
+     - VDD drop
+     - VSS drop
+     - run
+   * - ``sps_row``, each
+     - 127.4 mW
+     - 182 mA
+     - 1.0% (7.0 mV)
+     - 0.90% (6.27 mV)
+     - 0.90% (6.30 mV)
+     - ``row_full6``
+   * - ``sps_top`` with its rows
+     - 1,024 mW (5.5 mW of the top's own cells)
+     - 1.46 A, 22.9 mA a pad
+     - 1.5% (10.5 mV)
+     - 2.20% (15.4 mV)
+     - 1.95% (13.7 mV)
+     - ``top_ir3``
+
+The top's figures count each row with the power of the row's own run. The
+top misses its share on both rails. The worst VDD node lies on the spine's
+lowest cell row, whose M2 to M5 vias pdngen removed, and the worst VSS node
+at the centre of ``u_row4`` (``runs/top_ir.rst``). Added, the two levels
+drop at most 3.10% on VDD and 2.85% on VSS against 2.5%.
+
+Clocks
+------
+
+``clk`` enters on the west edge at the spine axis. A feed buffer drives it
+along the spine to the root of an H-tree on M7 at the die centre, which
+reaches each partition's ``clk`` pin through one buffer for each half and
+one for each column of two partitions. Every tap is 222.1 um of wire from
+the root (``sps_top/top_htree.log``). The top's own registers hang on a
+branch at the root behind delay stages.
+
+Port budgets count from the mean clock arrival at the port registers, so
+that is the arrival you time your own registers against. The ring clock
+``ring_clk`` enters on the south edge and has a tree of its own. The scan
+chains have no clocks of their own: in ``shift`` both ``clk`` and
+``ring_clk`` run at 10 ns.
+
+.. list-table:: Clock figures
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+     - run
+   * - ``clk`` insertion, port to the latest flop
+     - 595 ps
+     - 444.1 ps
+     - 308.7 ps
+     - hand-off run, flat timing
+   * - ``clk`` flop skew across both levels
+     - 100 ps
+     - 50.5 ps
+     - 60.6 ps
+     - hand-off run, flat timing
+   * - H-tree tap spread
+     - 15 ps
+     - 9.0 ps
+     - 6.8 ps
+     - hand-off run, flat timing
+   * - ``clk`` mean arrival at the top's port registers
+     -
+     - 411.1 ps
+     - 258.7 ps
+     - hand-off run, ``sps_top/timing``
+   * - ``ring_clk`` insertion
+     -
+     - 273.5 ps
+     - 179.3 ps
+     - hand-off run, flat timing
+   * - ``ring_clk`` mean arrival at the top's port registers
+     -
+     - 251.6 ps
+     - 155.5 ps
+     - hand-off run, ``sps_top/timing``
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the port registers. In ``shift`` every port with a delay has
+4 ns of the 10 ns period. ``sps_top.budgets.csv`` lists every port of both
+modes, and ``sps_row.budgets.csv`` the partition's.
+
+.. list-table:: Top port budgets in ``func`` (``sps_top.budgets.csv``)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - maximum
+     - minimum
+   * - ``hdr_*``, ``scan_in[0]`` (input)
+     - ``clk``
+     - 375 ps
+     - 0 ps
+   * - ``alert_ready`` (input)
+     - ``clk``
+     - 415 ps
+     - 0 ps
+   * - ``alert_valid``, ``alert_data``, ``scan_out[0]`` (output)
+     - ``clk``
+     - 415 ps
+     - 0 ps
+   * - ``ring_in_*``, ``ring_out_*``, ``scan_in[1]``, ``scan_out[1]``
+     - ``ring_clk``
+     - 4000 ps
+     - 0 ps
+   * - ``rst_n``, ``ring_rst_n`` (input)
+     - none
+     - 833 ps to the first synchronizer stage
+     - no hold check
+   * - ``scan_en`` (input)
+     - none
+     - held at 0
+     -
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each passes a two-flop
+synchronizer in the top and a registered distribution to the rows, so you
+may assert and release them in any order. The core domain leaves reset at
+the fourth rising edge of ``clk`` after ``rst_n`` rises, and a header is
+accepted from that edge on. The ring domain leaves reset at the fourth
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+
+.. list-table:: Reset lengths (from the specification)
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - made up of
+   * - ``rst_n``
+     - 160 cycles of ``clk`` (133 ns)
+     - synchronizer 2, distribution 2, cell clear 128, margin 28
+   * - ``ring_rst_n``
+     - 8 cycles of ``ring_clk`` (80 ns)
+     - synchronizer 2, distribution 2, margin 4
+
+The lengths count cycles of running clocks. The cell clear writes one
+address per ``clk`` cycle while ``rst_n`` is low, and the ring side needs 4
+``ring_clk`` cycles to see the core reset, which 133 ns covers.
+
+Register ring, scan and test modes
+----------------------------------
+
+The configuration ring runs on ``ring_clk`` through the top's node and the
+rows in chain order (``u_row3``, ``u_row7``, ``u_row6``, ``u_row2``,
+``u_row1``, ``u_row5``, ``u_row4``, ``u_row0``) and back to ``ring_out``. A
+frame returns 10 ``ring_clk`` cycles after it entered. Frames and register
+maps are in ``interface.rst``.
+
+The block has two modes. In ``func`` you hold ``scan_en`` at 0. In
+``shift`` you hold it at 1, every clock gate is transparent and both clocks
+run at 10 ns. Each chain enters through one top register, passes the rows
+in chain order and ends with the rest of the top's registers. Every scan
+flop passes its inverted output to the next, so a chain inverts once per
+flop. The lengths are those of ``scripts/scan_chains.tcl`` on the routed
+top with its rows (``build/scan/top``), and scan shift through both chains
+passed in simulation (``make scan-shift-top``).
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+     - order
+   * - 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``clk``
+     - 31,981
+     - ``u_header.header_count[24]``, eight rows of 3,694, 2,428 top flops
+   * - 1
+     - ``scan_in[1]`` to ``scan_out[1]``
+     - ``ring_clk``
+     - 547
+     - ``ring_out_data[14]``, eight rows of 59, 74 top flops
+
+The full order of each chain is in ``build/scan/top/sps_top/chain_0.txt``
+and ``chain_1.txt``.
+
+Views
+-----
+
+``make handoff`` brings both levels to their final databases through the
+flow and then writes the views. ``make handoff-views`` writes them from the
+databases as they are. It stops before writing anything if a database, the
+H-tree log or a sign-off run is missing. The IR reports are taken from the
+sign-off runs named by ``HANDOFF_ROW_RUN`` and ``HANDOFF_TOP_RUN`` (by
+default ``build/signoff/row`` and ``build/signoff/top``, as ``make
+signoff`` writes them), and each run must have judged the database being
+handed off. ``HANDOFF_ROW_RESULTS``, ``HANDOFF_TOP_RESULTS`` and
+``HANDOFF_TOP_LOGS`` point at other databases, and
+``HANDOFF_ROW_PARASITICS`` or ``HANDOFF_TOP_PARASITICS`` take the SPEF of a
+sign-off run instead of a fresh extraction. A run takes about 9 minutes at
+the default 4 jobs.
+
+.. list-table:: Files in ``build/handoff/LEVEL``
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout, the flow's ``6_final.gds``
+   * - ``LEVEL.lef``
+     - abstract with pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - netlist, and netlist with supply pins
+   * - ``LEVEL.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - parasitics, the corner named in the header
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints that stand alone
+   * - ``LEVEL.budgets.csv``, ``LEVEL.pins.csv``
+     - port budgets of both modes, pin sides and layers
+   * - ``timing/``
+     - setup and hold at SS, hold at FF, port paths and hops, per mode
+   * - ``ir/``
+     - IR reports of the level's sign-off run
+   * - ``top_htree.tcl``, ``top_htree.log`` (top only)
+     - the H-tree script and what it built in the flow
+
+``build/handoff/flat`` holds flat timing of both levels, and
+``build/handoff/MANIFEST`` lists every file with its size and source.
+
+Note the following about the views:
+
+* The standalone SDCs give each port delay as a plain number at SS. It is
+  the budget counted from the register nearest the mean arrival, early
+  for a minimum and late for a maximum, which is how the project SDC
+  counts it, and a comment gives the mean. Each hand-off run times them
+  against the project SDC at SS and stops if a port slack differs by more
+  than 0.25 ps. The arrivals are 100 to 150 ps earlier at FF, so time
+  hold at FF with the block's flat netlist and the project SDC, not with
+  these numbers.
+* The timing models are written in ``func``, one corner a session and with
+  the clock ports undriven. ``scan_en`` is a constant there and has no
+  arcs. ``VDD`` and ``VSS`` appear as input pins without arcs, as
+  ``write_timing_model`` writes them.
+* The kit has one set of extraction rules, so the three SPEF files hold the
+  same parasitics.
+* The row's abstract is shaped as the flow shapes it for the top
+  (``flow/scripts/row_abstract.tcl``), with the top's M6 bands and the
+  clock pin window left open.
+
+Rerunning the H-tree
+--------------------
+
+``flow/scripts/top_htree.tcl`` runs as the top's pre-CTS hook. It finds the
+eight partition clock pins and expects them in four columns of two about
+one horizontal axis, evenly spaced within each half. It stops if they are
+not, or if no placement row runs along that axis. The buffers come from
+``TOP_CLOCK_BUFFERS``, each the smallest that drives its load within 30 ps
+at SS. To build the tree on another outline, change the top's floorplan
+settings (``TOP_CHANNEL``, ``TOP_SPINE``, ``flow/scripts/top_outline.tcl``,
+``flow/scripts/top_rows.tcl``) and run ``make -f flow/flow.mk top-final``,
+which reruns every stage whose inputs changed. Keep the top grid's gap in
+M9 over each partition clock pin, where the drop runs.
+
+Afterwards, read the FLW-1106 and FLW-1107 lines of the clock-tree log for
+the buffers and the wire length to each tap, then run ``make flat-timing``
+and check these figures of ``build/flat/flat_timing.rpt`` at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - ``tap_spread_ps``
+     - 15 ps
+   * - ``clk_flop_skew_ps``
+     - 100 ps
+   * - ``clk_insertion_ps``
+     - 595 ps
+
+The top's registers are clocked ``ROW_CLOCK_INSERTION`` (225 ps) after the
+taps at SS, the partition's own insertion. Measure it again if the
+partition changes.
+
+What was run
+------------
+
+Sign-off passes for the row (``row_full6``, ``SIGNOFF PASS``). The top's
+whole run (``top_full3``) fails on IR drop and on one input slew, and its
+power, IR and level checks were run again once the row had passed
+(``top_ir3``). Flat timing of both levels, the per-level timing reports and
+the standalone SDC comparison were run in the hand-off run. Scan shift
+through every chain was simulated on the routed levels.
+
+Nothing at chip level has been run: no chip DRC or LVS with this block, no
+timing with its Liberty models in a chip, and no dynamic IR drop or
+electromigration check.
+
+These figures are estimates:
+
+* Everything that rests on the register file's model, which has a typical
+  view only. Its SS and FF timing is the typical table with a doubled
+  derate, and its power is the Liberty's plus the specification's 1.8 mW a
+  macro. This covers the row's timing and models, flat timing, and the IR
+  drop of both levels.
+* Everything that rests on a row abstract: the top's sign-off timing, the
+  top's timing reports and models, which read the row's models, and the
+  top's IR drop, which counts each row as a source of its own run's power.
+
+Open items
+----------
+
+.. list-table:: Open items (``signoff/pending``)
+   :header-rows: 1
+
+   * - item
+     - state
+   * - Top IR drop
+     - VDD 2.20% and VSS 1.95% against 1.5% (``top_ir3``)
+   * - Ring input slew
+     - ``input300/A``, the input buffer of ``ring_in_data[1]``, 0.360 ns at
+       SS against 0.32 ns (``top_full3``)
+   * - Flat setup
+     - -5.8 ps at SS on ``alert_ready`` into ``u_table.alert_data`` (hand-off run)
+   * - Top hold buffers
+     - 9.15% of the top's cell area against 8%
+   * - DR-15, launch-limit phase lock
+     - no fix yet
+   * - Release views
+     - the views of the rebuilt databases, and the figures below
+
+Release figures
+---------------
+
+The figures below are to be taken from the release run, ``make signoff``
+and then ``make handoff`` on the rebuilt databases. Each entry marked
+*[release run]* is a placeholder until then. The third column gives the
+figure of the current databases for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+     - current databases
+   * - row sign-off verdict
+     - *[release run]*
+     - ``SIGNOFF PASS`` (``row_full6``)
+   * - top sign-off verdict
+     - *[release run]*
+     - ``SIGNOFF FAIL`` (``top_full3``)
+   * - row setup and hold, worst of all modes and corners
+     - *[release run]*
+     - +3.0 ps and +6.4 ps (``row_full6``)
+   * - top setup and hold, worst of all modes and corners
+     - *[release run]*
+     - +7.9 ps and +4.0 ps (``top_full3``)
+   * - flat setup at SS and hold at FF
+     - *[release run]*
+     - -5.8 ps and +4.0 ps (hand-off run)
+   * - ``clk`` insertion, SS and FF
+     - *[release run]*
+     - 444.1 ps and 308.7 ps (hand-off run)
+   * - flop skew, SS and FF
+     - *[release run]*
+     - 50.5 ps and 60.6 ps (hand-off run)
+   * - tap spread, SS and FF
+     - *[release run]*
+     - 9.0 ps and 6.8 ps (hand-off run)
+   * - ``clk`` mean arrival at the top's port registers, SS and FF
+     - *[release run]*
+     - 411.1 ps and 258.7 ps (hand-off run)
+   * - row IR drop, VDD and VSS
+     - *[release run]*
+     - 0.90% and 0.90% (``row_full6``)
+   * - top IR drop, VDD and VSS
+     - *[release run]*
+     - 2.20% and 1.95% (``top_ir3``)
+   * - power of the block
+     - *[release run]*
+     - 1,024 mW (``top_ir3``)
+   * - scan chain lengths, chains 0 and 1
+     - *[release run]*
+     - 31,981 and 547 (``build/scan/top``)
