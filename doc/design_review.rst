@@ -200,7 +200,11 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        the port's enable and transparent in ``shift``. The gates stand
        beside the clock pins and keep the macros' early clock. This RTL
        change came after the freeze, and the IR-drop report is its reason.
-     - Row rebuild: ROW_POWER_RESULT
+     - Row sign-off run ``row_v2``: 52.3 mW in the workload against
+       127.4 mW, the register files 42.7 mW against 117.5 mW. Timing, DRC,
+       LVS, equivalence and gatesim pass. The row's own VDD drop now peaks
+       at 1.081% among the new gates, against 1.0% (open, listed in
+       ``signoff/pending`` under ``sps_row:ir``, ``runs/row_clock_gates.rst``).
    * - DR-17
      - Found later by reading the grid. The spine's lowest VDD rail
        (y = 170.91 um) has no vias to M5, because pdngen removed them
@@ -214,9 +218,13 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        platform bars the HB delay cells with every ``*xp*`` cell. The top's
        hold buffers were 9.15% of its cell area against 8%.
      - moderate
-     - The top's hold repair may use the HB delay cells. The other hold
-       buffers are not yet traced to their cause.
-     - TOP_HOLD_RESULT
+     - Freeing the HB delay cells for the top's hold repair was tried.
+       Not landed, and the other hold buffers are not yet traced to their
+       cause.
+     - Global route of the rebuilt top read 1,290 hold buffers, 6.64% of
+       cell area, against 2,523 and 9.15% before, but that run stopped in
+       detailed routing. Open, listed in ``signoff/pending`` under
+       ``hold_buffer_share``.
    * - DR-19
      - Found later by reading flat timing. The alert register's clock
        arrives 67 ps before the mean of the port registers, outside their
@@ -229,6 +237,9 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        ``ring_in_data[1]`` stood 152 um from its pin, and the port's own
        net missed the slew limit.
      - minor
-     - Each input port's buffer is placed at its pin after the clock tree,
-       and repair splits the long net that it drives.
-     - TOP_SLEW_RESULT
+     - Placing each input port's buffer beside its pin after the clock
+       tree was tried. Not fixed yet.
+     - The top rebuilt over the gated row did not route, with the change
+       (DRT-0229) or without it (DRT-0218), so it was not judged and was
+       taken back. Open, listed in ``signoff/pending`` under
+       ``sps_top:electrical``.

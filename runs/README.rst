@@ -153,6 +153,20 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - M6 at the clock pins, accepted
      - 0 after detailed routing
      - 13,346, 2,016 um2
+   * - ``row_clock_gates`` (gated register file clocks)
+     - row full sign-off ``row_v2`` at ``2e31162``
+     - sign-off +2.9
+     - sign-off +6.4
+     - 0
+     - sign-off DRC passes
+     - 13,500 synthesized, 2,664 um2; SIGNOFF FAIL on IR (1.081%)
+   * - ``top_route`` over the gated row, three runs
+     - top global route; detailed route stopped (DRT-0229, DRT-0218)
+     - flow -177 to -189 (``scan_en``, not timed at sign-off)
+     - flow +5.1 to +5.3
+     - 
+     - not routed
+     - 1,290 hold buffers (6.64%) with HB cells freed
    * - ``row_route`` sign-off
      - row full sign-off from a clean clone of 7e981cb
      - sign-off +3.0

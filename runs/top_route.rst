@@ -294,3 +294,73 @@ inputs to their registers: with a 0 ps minimum input delay from the port
 registers' mean arrival, each needs about 30 ps at FF under OCV, and the
 flow builds it from BUFx2 cells, since the platform's own delay cells
 (HB*xp67) are barred with the other *xp* cells.
+
+Rebuild over the gated row (did not route)
+------------------------------------------
+
+The top was rebuilt from synthesis on the views of the gated row
+(``runs/row_clock_gates.rst``) three times, each run on 8 threads
+(``build/flow/sps_top``). None reached GDS, so the top's sign-off figures
+above still stand for the top built over the ungated row.
+
+The first two runs carried two changes in the post-tree hook. Each input
+port's buffer was moved beside its pin, at the pin in the first run and
+3 um inside the core in the second, and the HB delay cells were freed for
+hold repair alone. Global route of the second run read::
+
+   [INFO FLW-1114] Top ports: 214 input buffers placed at their pins.
+   [INFO RSZ-0032] Inserted 675 hold buffers.
+   [INFO RSZ-0032] Inserted 612 hold buffers.
+   hold buffers 1290, 130.2 um2, 6.64% of cell area (1,222 of them HB4xp67)
+
+against 2,523 buffers and 9.15% in the routed top above. Both runs stopped
+in detailed routing::
+
+   [ERROR DRT-0229] genGuides_split split_indices is empty on M5.
+
+The third run took the hook back as it was committed, and stopped in
+detailed routing too, on the H-tree::
+
+   [ERROR DRT-0218] Guide is not connected to design for net clk_tap1
+
+So the stop does not come from the hook's changes alone. The suspects are
+the drop guides that ``top_pre_grt.tcl`` rewrites for the H-tree and the
+new row views, whose clock pin is unchanged. This was not traced further
+in this run, and the hook's two changes stay out until the top routes.
+
+Every run also showed a setup miss of -177 to -189 ps at global route on
+the rows' ``scan_en`` pins. The gated row's Liberty asks 390 ps of setup
+on ``scan_en`` against 290 ps before, because the pin now reaches the 28
+register file clock gates, which are clocked ahead of the flops. The flow
+SDC times ``scan_en`` at the core clock so that shift paths get hold
+repair, while both sign-off modes hold it constant, so sign-off does not
+time this path. It still costs repair effort and hides real misses in the
+flow's worst slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hook
+     - global route setup WNS
+     - global route hold WNS
+     - hold buffers
+     - stop
+   * - first
+     - buffers at the pins, HB cells freed
+     - -177.0 ps (``scan_en``)
+     - +5.1 ps
+     - not counted
+     - DRT-0229
+   * - second
+     - buffers 3 um inside, HB cells freed
+     - -180.3 ps (``scan_en``)
+     - +5.3 ps
+     - 1,290, 6.64%
+     - DRT-0229
+   * - third
+     - as committed
+     - -189.3 ps (``scan_en``)
+     - +5.1 ps
+     - not counted
+     - DRT-0218

@@ -1,0 +1,78 @@
+Register file clock gates
+=========================
+
+Cause
+-----
+
+Every ``fakeregfile_128x64`` had its read and write clocks on the ungated
+core clock. The macro's Liberty charges 1.345 pJ on each edge of each clock
+pin whatever the enables are, so the 14 macros took most of the row's power
+in the row's whole sign-off run ``row_full6``::
+
+   power  total 127.4 mW on the run test=workload, mode func, corner TT
+          macro_power_mw 117.5, clock_power_mw 4.39, leakage_power_mw 1.84
+
+Fix
+---
+
+``sps_ram_128x64`` now passes each port's clock through its own
+``sps_clock_gate``, enabled by ``rd_en`` or ``wr_en`` and transparent while
+``scan_en`` is high. The row flow takes the 28 gates off the tree before
+it is built (``row_pre_cts.tcl``), sizes them to ICGx4 LVT, and drives them
+from the column buffers after it (``row_macro_clock.tcl``), so the macros
+keep their early clock. At SS an ICGx4 LVT drives a 25 fF clock pin in
+55.5 ps, against 63.1 ps for the BUFx6f that drove both pins before (sta on
+the Liberty alone).
+
+The rebuilt row (``build/flow/sps_row``, commit ``2e31162``) took 26
+minutes from synthesis to GDS on 8 threads and routed with no violations.
+Synthesis keeps the 28 gates apart (44 ICG cells with the FIFO's 16).
+
+Results
+-------
+
+Whole sign-off run ``build/signoff/row_v2`` on the rebuilt row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``row_full6`` (ungated)
+     - ``row_v2`` (gated)
+   * - power, workload, TT
+     - 127.4 mW
+     - 52.3 mW
+   * - register file power
+     - 117.5 mW
+     - 42.7 mW
+   * - IR drop, VDD
+     - 0.896% (6.27 mV) at a clock buffer
+     - 1.081% (7.57 mV) at ``clkload63``, missed
+   * - average VDD drop
+     - 0.395 mV
+     - 0.347 mV
+   * - worst setup and hold, every mode and corner
+     - +3.0 ps, +6.4 ps
+     - +2.9 ps, +6.4 ps
+   * - slack, electrical, DRC, LVS, equivalence, gatesim, mutants
+     - pass
+     - pass
+   * - verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF FAIL`` on ``ir``
+
+The total current halved, but the worst VDD drop rose and now misses the
+row's 1.0% share. It lies at (27.108, 100.71), among column B's clock gates
+for word 1, which stand 1.35 um from the macro's pin edge (x = 29.0). An
+ICG's latch and clock pin switch every cycle whether it is enabled or not,
+and the two ICGx4 and the tree's dummy load ``clkload63`` draw more there
+than the one BUFx6f did. The rails at the macro edge are fed from one side
+only. The next step is to stand the gates further into the logic band and
+apart from each other, and to judge it with the row's IR run before
+routing the top on it.
+
+The run's ``record`` check also failed, because ``runs/signoff.csv``
+still held the ungated row's power and the contended latency from before
+the varied launch gap (23, now 24). The file now holds ``row_v2``'s
+figures. The top was not rebuilt to GDS on the gated row (see
+``top_route.rst``).
