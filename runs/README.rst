@@ -160,8 +160,9 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 0
      - sign-off DRC passes
      - 13,500 synthesized, 2,664 um2; SIGNOFF FAIL on IR (1.081%)
-   * - ``top_route`` over the gated row, three runs
-     - top global route; detailed route stopped (DRT-0229, DRT-0218)
+   * - ``top_route`` over the gated row, five runs
+     - top global route; detailed route stopped (DRT-0229, DRT-0218) in
+       four, the fifth stopped unfinished after its guide checks
      - flow -177 to -189 (``scan_en``, not timed at sign-off)
      - flow +5.1 to +5.3
      - 

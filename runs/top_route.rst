@@ -323,10 +323,25 @@ detailed routing too, on the H-tree::
 
    [ERROR DRT-0218] Guide is not connected to design for net clk_tap1
 
-So the stop does not come from the hook's changes alone. The suspects are
-the drop guides that ``top_pre_grt.tcl`` rewrites for the H-tree and the
-new row views, whose clock pin is unchanged. This was not traced further
-in this run, and the hook's two changes stay out until the top routes.
+So the stop does not come from the hook's changes alone. The guides of
+the saved global-route databases show the cause. ``top_pre_grt.tcl`` kept
+the global router's own guides around the ends of each H-tree drop and
+replaced the rest. Over the gated row, those kept guides left a lone M5
+guide beside a partition's M6 clock pin in the second run, and a driver
+stack of M1 to M3 with no M4 or M5 in the next::
+
+   clk_tap1  M5 129960 88350 130530 88920    (pin u_row5/clk at 129408 88656, on M6)
+   clk_tap1  M1 M2 M3 128820 181830 129390 182400, nothing on M4 or M5
+
+A fourth run kept only M6 guides at the pins and stopped on DRT-0218 again,
+on the broken driver stack. The hook now replaces every guide of a drop
+net: a guide on each layer from M1 to M6 in the driver's gcell, an M6 guide
+in each pin's gcell, the M7 column and the M6 joins. In the fifth run
+(hook as committed, global route again from the tree of the third run)
+detailed routing passed its guide checks and began its iterations. It was
+stopped there, unfinished, when this session ended, so the routed result
+and the hook's effect on the tap spread are still to be read. The hook's
+two post-tree changes stay out until the top routes.
 
 Every run also showed a setup miss of -177 to -189 ps at global route on
 the rows' ``scan_en`` pins. The gated row's Liberty asks 390 ps of setup
@@ -359,8 +374,20 @@ flow's worst slack.
      - 1,290, 6.64%
      - DRT-0229
    * - third
-     - as committed
+     - post-tree hook as before
      - -189.3 ps (``scan_en``)
      - +5.1 ps
      - not counted
      - DRT-0218
+   * - fourth
+     - M6 guides only at the pins
+     - not read
+     - not read
+     - not counted
+     - DRT-0218
+   * - fifth
+     - every drop guide replaced
+     - not read
+     - not read
+     - not counted
+     - none in guide checks, stopped unfinished

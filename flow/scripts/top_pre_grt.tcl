@@ -17,7 +17,6 @@ proc ::sps_straight_drops {} {
 
     # Find the gcells of the driver and of the pins
     set gcell 0
-    set access {}
     foreach guide $guides {
       set box [$guide getBox]
       set size [expr {min([$box dx], [$box dy])}]
@@ -33,35 +32,37 @@ proc ::sps_straight_drops {} {
       utl::error FLW 1120 "Top H-tree: [$net getName] has [llength $pins] partition clock pins, not two."
     }
 
-    # Keep the guides that serve the driver's and the pins' gcells
-    # A pin's access may lie in the gcell next to its centre.
+    # Replace the guides by a stack at the driver and M6 at the pins
+    # Keeping the global router's own guides at the ends left a stack
+    # without M4 and M5 at the driver, or a lone M5 guide beside a pin, once
+    # the gated row's views came in, and the detailed router stopped on them
+    # (DRT-0218, DRT-0229). The driver's gcell gets a guide on every layer
+    # from M1 to M6, and each partition pin, which is on M6, an M6 guide.
     foreach guide $guides {
-      set box [$guide getBox]
-      set keep 0
-      foreach end $ends {
-        lassign $end x y
-        if {[$box xMin] - $gcell <= $x && $x <= [$box xMax] + $gcell
-            && [$box yMin] - $gcell <= $y && $y <= [$box yMax] + $gcell
-            && [$box dx] <= $gcell && [$box dy] <= $gcell} {
-          set keep 1
-        }
-      }
-      if {$keep} {
-        lappend access [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-          [$guide isConnectedToTerm]]
-      }
       odb::dbGuide_destroy $guide
     }
-    foreach item $access {
-      lassign $item layer via x0 y0 x1 y1 term
-      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-      $guide setIsConnectedToTerm $term
+    set origin_x [[$block getDieArea] xMin]
+    set origin_y [[$block getDieArea] yMin]
+    foreach end $ends {
+      lassign $end x y driver
+      set gx [expr {$origin_x + (($x - $origin_x) / $gcell) * $gcell}]
+      set gy [expr {$origin_y + (($y - $origin_y) / $gcell) * $gcell}]
+      set box [odb::new_Rect $gx $gy [expr {$gx + $gcell}] [expr {$gy + $gcell}]]
+      if {$driver} {
+        for {set level 1} {$level <= 6} {incr level} {
+          set layer [[$block getTech] findLayer M$level]
+          set upper [[$block getTech] findLayer M[expr {min($level + 1, 6)}]]
+          set guide [odb::dbGuide_create $net $layer $upper $box 0]
+          $guide setIsConnectedToTerm [expr {$level == 1}]
+        }
+      } else {
+        set guide [odb::dbGuide_create $net $m6 $m6 $box 0]
+        $guide setIsConnectedToTerm 1
+      }
     }
 
     # Run one M7 column, three gcells wide, from the driver to both pins
     # Boxes are snapped to the gcell grid, which starts at the die's corner.
-    set origin_x [[$block getDieArea] xMin]
-    set origin_y [[$block getDieArea] yMin]
     set column [lindex $pins 0 0]
     set column_index [expr {($column - $origin_x) / $gcell}]
     set ys [lmap end $ends {lindex $end 1}]

@@ -15,8 +15,9 @@ from 127.4 to 52.3 mW in the workload. The rebuilt row is routed to GDS,
 and its whole `signoff` run (`build/signoff/row_v2`) passes everything but
 its own IR drop, 1.081% VDD against 1.0%, peaking among the new clock gates
 ([runs/row_clock_gates.rst](runs/row_clock_gates.rst)). The top has not yet
-been routed over the gated row: detailed routing stopped on the H-tree's
-guides ([runs/top_route.rst](runs/top_route.rst)). The top's figures below
+been routed over the gated row. Detailed routing stopped on the H-tree's
+drop guides, whose rewrite was then replaced, and the next run was stopped
+unfinished ([runs/top_route.rst](runs/top_route.rst)). The top's figures below
 therefore come from the top routed over the ungated row, whose whole
 `signoff` run (`build/signoff/top_full3`) passed everything but static IR
 drop (2.20% VDD and 1.95% VSS against 1.5%, `build/signoff/top_ir3`) and
