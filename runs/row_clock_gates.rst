@@ -76,3 +76,54 @@ still held the ungated row's power and the contended latency from before
 the varied launch gap (23, now 24). The file now holds ``row_v2``'s
 figures. The top was not rebuilt to GDS on the gated row (see
 ``top_route.rst``).
+
+IR drop at the band edges
+-------------------------
+
+The worst nodes of ``row_v2`` were not the clock gates themselves. Sorted
+by voltage, ``build/signoff/row_v2/ir/VDD.voltage.csv`` begins::
+
+   clkbuf_leaf_21_clk_regs,VDD,M1,27.0000,100.7100,0.692434
+   clkload63,VDD,M1,27.1080,100.7100,0.692434
+   clkbuf_4_9__f_clk_regs,VDD,M1,26.0820,100.7100,0.693098
+
+Two BUFx24 register clock buffers, 23 and 28 uW in the workload, stand at
+the east end of the west logic band, whose rails stop at the halo of
+column B's register files (x = 27.918). The core grid's M5 pairs came every
+5.4 um, and the last one in that band stood at x = 23.11, so those buffers
+drew their current through 4.8 um of 18 nm M1 and M2 rail. The next pair,
+at x = 28.5, fell inside the halo and was left out. The other worst nodes
+(x = 27.0 at y = 128.25, 15.93 and 20.25) are the same case.
+
+``flow/scripts/row_pdn.tcl`` now lays the core grid's M5 pairs every
+2.7 um, as over the register files, so no cell lies more than 2.7 um of
+rail from a pair. The row was rebuilt from synthesis with this grid
+(``build/exp/row_m5``, 6 threads, 38 minutes), routed with no violations,
+and judged with ``signoff run --only power,ir``
+(``build/signoff/row_m5_ir``)::
+
+   PASS  power        4 of 4 items passed, 809 s
+   PASS  ir           2 of 2 items passed, 887 s
+   figures: power_mw=52.265
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``row_v2`` (M5 every 5.4 um)
+     - ``row_m5_ir`` (M5 every 2.7 um)
+   * - worst VDD drop
+     - 1.081% (7.57 mV)
+     - 0.27% (1.91 mV)
+   * - worst VSS drop
+     - 0.894%
+     - 0.34% (2.35 mV)
+   * - average VDD drop
+     - 0.347 mV
+     - 0.153 mV
+   * - power, workload, TT
+     - 52.3 mW
+     - 52.3 mW
+
+The worst VDD node is now ``clkbuf_leaf_49_clk_regs`` at (27.0, 129.87),
+the same kind of place, at a quarter of the drop.

@@ -32,7 +32,12 @@ set first_net [expr {$first % 2 ? "GROUND" : "POWER"}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# M5 pairs every 2.7 um, as over the register files. The logic bands end
+# at the macros' halos, where the M1 and M2 rails stop and are fed from one
+# side only. At a 5.4 um pitch the last pair could stand 4.8 um short of a
+# band's edge, and the large clock buffers there read the row's worst drop
+# through that length of rail.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $strap_width \
   -spacing [expr {$half_period - $strap_width}] -pitch [expr {2 * $half_period}] \
   -offset [expr {$lowest - $core_ly}] -starts_with $first_net -extend_to_boundary
