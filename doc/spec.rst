@@ -630,8 +630,9 @@ drops north and south to the two clock pins. Every tap is 222.1 um of wire
 from the root. Each partition keeps M6 clear in a window of 2.48 by 0.35 um
 around its clock pin, so that the drop lands on the pin from M7. The top's
 own registers hang on a branch at the root, behind delay stages that place
-them 205 ps after the taps at SS, the routed partition's mean flop arrival
-from its clock pin.
+them ``ROW_CLOCK_INSERTION`` after the taps at SS: 225 ps, the routed
+partition's mean flop arrival from its clock pin in flat timing of the
+routed top (``runs/top_route.rst``).
 
 Inside a partition the register files are clocked ahead of the flops.
 Each macro's read clock and write clock pass a clock gate of their own,
@@ -705,12 +706,30 @@ Budgets
    * - ``alert_ready``
      - ``func``
      - input 415 ps
-   * - ``ring_*``
+   * - ``ring_in_*``, ``ring_out_*``
      - ``func``
      - 4 ns against ``ring_clk``
-   * - every port
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``func``
+     - input 375 ps, output 415 ps (the header and alert budgets)
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``func``
+     - 4 ns against ``ring_clk``
+   * - ``rst_n``, ``ring_rst_n``
+     - ``func``
+     - 833 ps to the first synchronizer stage, clock latency left out; no hold check
+   * - ``scan_en``
+     - ``func``, ``shift``
+     - held at 0 in ``func`` and at 1 in ``shift``; not timed
+   * - every other port
      - ``shift``
-     - 4 ns against the 10 ns clock
+     - 4 ns against the 10 ns clock, minimum 0 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - ``shift``
+     - 4 ns to the first synchronizer stage, clock latency left out; no hold check
+
+Every minimum input and output delay in the top is 0 ps from the mean
+clock arrival at the port registers.
 
 Every partition input is registered near its pin and every output comes
 from a flop near its pin. The partition budgets below count from the mean
@@ -740,5 +759,16 @@ across each hop is closed in the top and in flat timing.
    * - ``ring_*``, ``scan_in[1]``, ``scan_out[1]``
      - 4 ns against ``ring_clk``
      - 0 ps
+   * - ``row_id`` (input)
+     - 833 ps, clock latency left out
+     - no hold check (tied in the top)
+   * - ``scan_en`` (input)
+     - held at 0, not timed
+     -
 
-In ``shift`` every port has 4 ns against the 10 ns clock.
+In ``shift`` every port has 4 ns against the 10 ns clock, with the
+minimums that it has in ``func``: 30 ps on ``rst_n``, ``upd_*`` and
+``chain_in_*``, -30 ps on ``chain_out_*`` and ``scrub_done``, and 0 ps on the
+ring and scan ports and on ``row_id``, which is timed against ``clk`` in
+this mode. ``scan_en`` is held at 1. ``make handoff`` writes these budgets
+for both modes, from the row's SDCs, to ``sps_row.budgets.csv``.

@@ -323,6 +323,64 @@ if {$mode eq "func"} {
     lappend taps $earliest
   }
   figure tap_spread_ps [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}] 15
+
+  # Measure the port registers against their mean
+  # The port budgets count from the mean clock arrival that the SDC's
+  # at_mean_arrival takes, and the registers on the port paths must lie
+  # within 30 ps of their own mean. A register is on a port path where a
+  # timed path runs from an input port to it, or from it to an output port.
+  progress "port registers"
+  # Each search frees the path ends of the one before, so each is read at once.
+  set port_registers {}
+  set ends [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -sort_by_slack \
+    -group_path_count 100000 -endpoint_path_count 1]
+  if {![llength $ends]} { fail "no path from an input port" }
+  foreach path $ends {
+    set pin [$path pin]
+    if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1 }
+  }
+  set starts [find_timing_paths -path_delay max -to [all_outputs] -sort_by_slack -group_path_count 100000 \
+    -endpoint_path_count 100000 -unique_paths_to_endpoint]
+  if {![llength $starts]} { fail "no path to an output port" }
+  foreach path $starts {
+    set start [get_property $path startpoint]
+    if {[string first / [get_full_name $start]] >= 0} {
+      dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+    }
+  }
+  set port_arrivals {}
+  foreach name [dict keys $port_registers] {
+    set cell [get_cells $name]
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      set macro [get_property [get_lib_cells -of_objects $cell] is_memory]
+      set transition [expr {$macro ? "rise" : [active_transition $pin]}]
+      set found [latency $pin $transition]
+      if {![llength $found]} continue
+      lassign $found clock time
+      dict lappend port_arrivals $clock [list [picoseconds $time] $name]
+    }
+  }
+  if {![dict exists $port_arrivals clk]} { fail "no port register clocked by clk" }
+  note "\n== Port registers, clock arrival midway between early and late (ps)\n"
+  dict for {clock entries} $port_arrivals {
+    set times [lmap entry $entries {lindex $entry 0}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set sorted [lsort -real -index 0 $entries]
+    lassign [lindex $sorted 0] low low_name
+    lassign [lindex $sorted end] high high_name
+    set reference [mean_clock_arrival $clock]
+    note [format "%-9s %4d port registers, mean %7.1f, from %7.1f (%s) to %7.1f (%s)" $clock [llength $times] \
+      $mean $low $low_name $high $high_name]
+    note [format "%-9s mean arrival of all its registers, which the port budgets count from: %7.1f" $clock $reference]
+    foreach entry $sorted {
+      lassign $entry time name
+      if {abs($time - $mean) > 30.0} { note [format "          outside the window: %7.1f  %s" $time $name] }
+    }
+    figure port_registers_${clock} [llength $times]
+    figure port_register_${clock}_early_ps [expr {$mean - $low}] 30
+    figure port_register_${clock}_late_ps [expr {$high - $mean}] 30
+    figure port_register_${clock}_mean_offset_ps [expr {$mean - $reference}]
+  }
 } else {
   note "\nClock arrivals are measured in func only."
 }
