@@ -6,9 +6,51 @@ read_sdc $::env(SPS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold, and legalize
+# Put each input port's buffer beside its pin
+# The placer pulls a port's buffer toward its loads, up to 150 um into the
+# spine, and repair never buffers the port's own net, so the buffer's input
+# missed the slew limit. Beside the pin, the long net is the buffer's
+# output, which repair_design can split. The buffer stands 3 um inside the
+# core. With the buffers right at their pins, whose port nets then spanned
+# one or two routing cells, the detailed router stopped (DRT-0229 on M5).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset [expr {3 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![[$buffer getMaster] isCore] || ![string match input* [$buffer getName]]} continue
+  set pin [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set low_x [expr {[$core xMin] + $inset}]
+  set high_x [expr {[$core xMax] - $inset - $width}]
+  set low_y [expr {[$core yMin] + $inset}]
+  set high_y [expr {[$core yMax] - $inset - $height}]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, $low_x), $high_x)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, $low_y), $high_y)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 1114 "Top ports: $moved input buffers placed at their pins."
+
+# Repair slew, setup, then hold, and legalize
+# The platform bars every *xp* cell, the HB delay cells among them, so hold
+# repair built the input delays from BUFx2 chains. The delay cells are freed
+# for hold repair only, since one gives the delay of two or three of those
+# buffers in less area.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_design_helper
 repair_timing_helper -setup
+unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 
 # Mean latest arrival of a clock at some pins
@@ -86,7 +128,9 @@ utl::info FLW 1112 [format "Top clock: taps at %.1f ps, registers at %.1f ps for
 # Repair what the delay stages moved
 estimate_flow
 repair_timing_helper -setup
+unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_tree

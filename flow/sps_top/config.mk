@@ -43,6 +43,7 @@ export MACRO_PLACEMENT_TCL = flow/scripts/top_rows.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = flow/scripts/top_pdn_rails.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
