@@ -86,18 +86,32 @@ flat-timing:
 	scripts/flat_timing.sh --out $(BUILD)/flat $(FLAT_ARGS)
 
 # Both levels to GDS, then sign-off and the own checks, outside CI
-# Every step runs, and the target fails at the end if any of them failed.
+# The row's sign-off runs beside the top's flow; the top's sign-off waits
+# for it, since it takes each row's power from the row's own run. Every step
+# runs, each leaves its exit code in build/status/, and the target fails at
+# the end if any of them failed.
 ROW_FINAL = build/flow/sps_row/results/asap7/sps_row/base/6_final.odb
 TOP_FINAL = build/flow/sps_top/results/asap7/sps_top/base/6_final.odb
+STATUS = $(BUILD)/status
+STEP = scripts/run_step.sh $(STATUS)
 
-signoff: top-final
-	status=0; \
-	$(SIGNOFF) run signoff/sps_row.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/row || status=1; \
-	$(SIGNOFF) run signoff/sps_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top || status=1; \
-	OUT=$(BUILD)/scan/row scripts/scan_shift.sh row $(ROW_FINAL) || status=1; \
-	OUT=$(BUILD)/scan/top scripts/scan_shift.sh top $(TOP_FINAL) $(ROW_FINAL) || status=1; \
-	scripts/flat_timing.sh --out $(BUILD)/flat || status=1; \
-	exit $$status
+.PHONY: signoff-steps signoff-row signoff-top
+
+signoff:
+	rm -rf $(STATUS)
+	$(MAKE) -j2 signoff-steps
+	scripts/run_step.sh $(STATUS) --summary
+
+signoff-steps: signoff-row signoff-top
+
+signoff-row: row-final
+	$(STEP) row_signoff $(SIGNOFF) run signoff/sps_row.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/row
+	OUT=$(BUILD)/scan/row $(STEP) row_scan_shift scripts/scan_shift.sh row $(ROW_FINAL)
+
+signoff-top: top-final signoff-row
+	$(STEP) top_signoff $(SIGNOFF) run signoff/sps_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top
+	OUT=$(BUILD)/scan/top $(STEP) top_scan_shift scripts/scan_shift.sh top $(TOP_FINAL) $(ROW_FINAL)
+	$(STEP) flat_timing scripts/flat_timing.sh --out $(BUILD)/flat
 
 # Floorplan targets of the placed levels
 floorplan-check: row-check
