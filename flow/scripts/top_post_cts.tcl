@@ -6,6 +6,53 @@ read_sdc $::env(SPS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Gather the ring clock's register tree at its registers
+# The tree builder hangs the ring registers' tree on the tree that it builds
+# to the rows' ring_clk pins, and in one build it placed that subtree's
+# buffers in the channel east of u_row6, 80 um from the registers: a leaf
+# net then spanned 155 um, its registers' clock slew reached 165 ps, and a
+# ring input missed hold at FF. Each buffer of the subtree moves to the
+# centroid of its loads, leaves first, so the subtree sits with its
+# registers and only its input net is long.
+set block [ord::get_db_block]
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set depth {}
+foreach pin [all_registers -edge_triggered -clock ring_clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  set level 0
+  while {$net ne "NULL" && $net ne $ring_port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    incr level
+    if {![dict exists $depth $driver] || [dict get $depth $driver] < $level} { dict set depth $driver $level }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set ring_buffers [lsort -command {apply {{a b} {expr {[dict get $::ring_depth $a] - [dict get $::ring_depth $b]}}}} \
+  [dict keys [set ::ring_depth $depth]]]
+foreach buffer $ring_buffers {
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {!$loads} continue
+  $buffer setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+utl::info FLW 1115 "Top ring clock: [llength $ring_buffers] buffers of the registers' tree moved to their loads."
+
 # Put each input port's buffer beside its pin
 # The placer pulls a port's buffer toward its loads, up to 150 um into the
 # spine, and repair never buffers the port's own net, so the buffer's input
@@ -17,6 +64,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [expr {3 * [$block getDbUnitsPerMicron]}]
 set moved 0
+set moved_buffers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} continue
   set loads [[$bterm getNet] getITerms]
@@ -34,11 +82,55 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, $low_y), $high_y)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  lappend moved_buffers $buffer
   incr moved
 }
 detailed_placement
+
+# Repeat the long port nets
+# A ring input buffer at its pin drove 152 um to its loads, at 0.43 ns of
+# slew in sign-off's extraction, while the placement estimate kept it under
+# the limit; repair by wire length everywhere put the broadcast to the rows
+# 470 ps over. So only the nets of the moved buffers are repeated, in
+# equal lengths of at most 80 um.
+set step [expr {80 * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+foreach buffer $moved_buffers {
+  set net [[$buffer findITerm Y] getNet]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {![llength $loads]} continue
+  set load_x [expr {$sum_x / [llength $loads]}]
+  set load_y [expr {$sum_y / [llength $loads]}]
+  lassign [$buffer getLocation] pin_x pin_y
+  set length [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+  set count [expr {int(ceil(double($length) / $step))}]
+  if {$count < 2} continue
+  set name [$buffer getName]
+  set targets $loads
+  for {set index $count} {$index > 1} {incr index -1} {
+    set fraction [expr {double($index - 1) / $count}]
+    set x [expr {($pin_x + $fraction * ($load_x - $pin_x)) / double([$block getDbUnitsPerMicron])}]
+    set y [expr {($pin_y + $fraction * ($load_y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $targets -location [list $x $y] \
+      -buffer_name ${name}_repeat -net_name ${name}_repeat
+    set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] \
+      -filter "direction == output"]]
+    set targets [get_pins -of_objects $repeater -filter "direction == input"]
+    incr repeaters
+  }
+}
+detailed_placement
 estimate_parasitics -placement
-utl::info FLW 1114 "Top ports: $moved input buffers placed at their pins."
+utl::info FLW 1114 "Top ports: $moved input buffers placed at their pins, $repeaters repeaters on their nets."
 
 # Repair slew, setup, then hold, and legalize
 # The platform bars every *xp* cell, the HB delay cells among them, so hold
