@@ -202,44 +202,74 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        change came after the freeze, and the IR-drop report is its reason.
      - Row sign-off run ``row_v2``: 52.3 mW in the workload against
        127.4 mW, the register files 42.7 mW against 117.5 mW. Timing, DRC,
-       LVS, equivalence and gatesim pass. The row's own VDD drop now peaks
-       at 1.081% among the new gates, against 1.0% (open, listed in
-       ``signoff/pending`` under ``sps_row:ir``, ``runs/row_clock_gates.rst``).
+       LVS, equivalence and gatesim pass. The row's own VDD drop then
+       peaked at 1.081% against 1.0%, at two large register clock buffers
+       4.8 um of rail from the last M5 pair before the register files'
+       halo. With M5 pairs every 2.7 um the row's whole sign-off run
+       (``build/signoff/row``) reads 0.27% VDD and 0.34% VSS, and every
+       other check passes (``runs/row_clock_gates.rst``).
    * - DR-17
      - Found later by reading the grid. The spine's lowest VDD rail
        (y = 170.91 um) has no vias to M5, because pdngen removed them
        (PDN-0195), and it reads the top's worst VDD drop.
      - moderate
-     - Not fixed yet.
-     - Open, listed in ``signoff/pending`` under ``sps_top:ir``.
+     - pdngen ended the M5 straps 20 nm short of that rail's half-height,
+       so the stacks stood beyond their straps. ``top_pdn_rails.tcl``
+       lengthens the 97 straps and copies their stacks onto the rail.
+     - Top sign-off run ``build/signoff/top`` with the rows at their own
+       52.3 mW: 1.04% VDD and 1.01% VSS against 1.5%; the worst node is no
+       longer on that rail (``runs/top_ir.rst``).
    * - DR-18
      - Found later by reading the hold repair. 805 of the top's 2,523 hold
        buffers delay the ``hdr_*`` inputs with BUFx2 chains, because the
        platform bars the HB delay cells with every ``*xp*`` cell. The top's
        hold buffers were 9.15% of its cell area against 8%.
      - moderate
-     - Freeing the HB delay cells for the top's hold repair was tried.
-       Not landed, and the other hold buffers are not yet traced to their
-       cause.
-     - Global route of the rebuilt top read 1,290 hold buffers, 6.64% of
-       cell area, against 2,523 and 9.15% before, but that run stopped in
-       detailed routing. Open, listed in ``signoff/pending`` under
-       ``hold_buffer_share``.
+     - The HB delay cells are freed for the top's hold repair alone
+       (``top_post_cts.tcl``). The other hold buffers were not traced one
+       by one.
+     - The top routed over the gated row (``top_s5d``): 1,331 hold
+       buffers, 6.78% of its cell area; the rebuilt row 5.07%
+       (``runs/top_route.rst``).
    * - DR-19
      - Found later by reading flat timing. The alert register's clock
        arrives 67 ps before the mean of the port registers, outside their
        30 ps window, which gives the flat setup miss from ``alert_ready``.
      - moderate
-     - Not fixed yet.
-     - Open, listed in ``signoff/pending`` under ``flat_timing``.
+     - Flat timing now lists the port registers of each clock against
+       their own mean. On the rebuilt top they lie within 25.1 ps early
+       and 12.9 ps late of it at SS, inside the window. The alert
+       register was not 67 ps early against the other port registers:
+       the budget counts from the late arrival at the reference register,
+       and the capturing register's early arrival lies about 45 ps before
+       it under the 5% derates, with no reconvergence credit against a
+       reference pin. The port path itself was shortened (input buffer at
+       its pin, repeaters).
+     - Flat timing of ``top_s5d``: setup -2.1 ps from ``alert_ready`` at SS
+       (was -5.8 ps), listed in ``signoff/pending`` under
+       ``flat_timing``.
    * - DR-20
      - Found later by reading the slew report. The input buffer of
        ``ring_in_data[1]`` stood 152 um from its pin, and the port's own
        net missed the slew limit.
      - minor
-     - Placing each input port's buffer beside its pin after the clock
-       tree was tried. Not fixed yet.
-     - The top rebuilt over the gated row did not route, with the change
-       (DRT-0229) or without it (DRT-0218), so it was not judged and was
-       taken back. Open, listed in ``signoff/pending`` under
-       ``sps_top:electrical``.
+     - Each input port's buffer stands 3 um inside the core at its pin
+       after the clock tree, and its net gets BUFx4 repeaters in equal
+       lengths of at most 80 um. Without the repeaters a ring input
+       buffer at its pin drove 152 um at 0.43 ns of slew.
+     - Top sign-off run ``build/signoff/top``: electrical passes, 13 of 13
+       items (``runs/top_route.rst``).
+   * - DR-21
+     - Found later by reading flat timing of the rebuilt top. The tree
+       builder hung the ring registers' subtree on the tree to the rows'
+       ``ring_clk`` pins 80 um from its registers: 165 ps of clock slew at
+       a leaf and a ring input 6.0 ps short of hold at FF.
+     - moderate
+     - The post-tree hook moves each buffer of that subtree to the centroid
+       of its loads, leaves first. One leaf serves ten registers at the
+       ring node and two at the south edge, so its buffer still drives
+       125 um to those two.
+     - Flat hold is met and the ring clock's flop skew fell from 71.6 to
+       44.3 ps, but top sign-off reads 63.8 ps of clock pin slew at TT
+       against 60 ps on four pins. Open, listed in ``signoff/pending``
+       under ``sps_top:clocks``.

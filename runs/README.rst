@@ -175,6 +175,48 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 0
      - sign-off DRC passes
      - SIGNOFF PASS
+   * - ``row_clock_gates`` M5 pairs every 2.7 um (``row_m5``)
+     - row routed, ``signoff --only power,ir``
+     - not read
+     - not read
+     - 0 (detailed route)
+     - 0
+     - IR 0.27% VDD, 0.34% VSS (was 1.081%, 0.894%)
+   * - ``top_route`` over the gated row (``top_s5a``)
+     - top routed
+     - -37.4 / -37.4 (clock gate enable)
+     - +3.8
+     - accepted at the clock pins only
+     - 0
+     - 13,511 cells, 2,029 um2, hold buffers 9.74%
+   * - ``top_route`` sixth run (``top_s5b``)
+     - top routed
+     - -10.9 / -243.0 (``alert_ready``)
+     - +3.1
+     - accepted at the clock pins only
+     - 0
+     - 12,166 cells, 1,964 um2, hold buffers 7.05%
+   * - ``top_route`` seventh run, repair by wire length
+     - top, stopped in detailed route
+     - -38.5 at global route (``u_row0/upd_key[30]``, -472.1 before repair)
+     - +5.3
+     - accepted at the clock pins only
+     - not reached
+     - 463 repair buffers on 340 nets
+   * - ``top_route`` eighth run (``top_s5d``)
+     - top routed
+     - +0.4 / 0.0; flat -2.1 (``alert_ready``)
+     - +3.5; flat met
+     - accepted at the clock pins only
+     - 0
+     - 12,173 cells, 1,963 um2, hold buffers 6.78%
+   * - ``row_clock_gates`` row whole sign-off (``build/signoff/row``)
+     - row sign-off
+     - sign-off +5.2
+     - sign-off +3.3
+     - 0
+     - sign-off DRC passes
+     - every check passes; ``ir`` failed only on its stale pending row
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

@@ -125,3 +125,51 @@ further from the rows' halo, or M5 vias that stop short of it. The rows'
 centres need about a quarter less drop, from wider M8 straps over the rows
 (pdngen must then keep the M6 to M9 stacks) or a denser bump array. The
 top IR item stays open in ``signoff/pending`` until then.
+
+The spine's lowest rail
+-----------------------
+
+The M2 to M5 stacks were not removed for spacing. pdngen ends each M5
+strap of the core grid at 170.89 um, 20 nm below the half-height of the
+lowest VDD rail (170.901 to 170.919 um), so the 46 nm tall VIA45 pad
+(170.887 to 170.933 um) stands 3 nm beyond its strap, and pdngen drops the
+whole stack (PDN-0195, 97 straps). ``flow/scripts/top_pdn_rails.tcl``
+(POST_PDN_TCL) now adds a 3 nm M5 patch at each such strap end and copies
+the strap's nearest stack onto the rail; a scratch session on the top's
+floorplan found the 97 ends and nothing else::
+
+   [INFO FLW-1134] Top grid: 97 M5 strap ends joined to the outermost rail of their net.
+
+The gated row also lowers the rows' share of the current: each row draws
+52.3 mW in its workload instead of 127.4 mW (``row_clock_gates.rst``).
+
+``signoff run --only power,ir,electrical`` on the top rebuilt with both
+changes (``build/signoff/top_s5b_pie``) read::
+
+   FAIL  ir           2 of 3 items passed, 920 s
+           fail pending/*: nothing fails under the pending row sps_top:ir: remove the row
+
+   VDD  Worstcase IR drop: 6.35e-03 V   Percentage drop  : 0.91 %
+   VSS  Worstcase IR drop: 5.18e-03 V   Percentage drop  : 0.74 %
+
+That run found no whole sign-off run of the row in its build, so it
+counted each row with its Liberty power only:
+
+   note: the power of sps_row is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+The figure is therefore an estimate until the top's whole run reads the
+rows at their own power.
+
+The top's whole sign-off run on the rebuilt top (``build/signoff/top``,
+``top_s5d``) read the rows at their own power::
+
+   PASS  power        4 of 4 items passed, 2014 s
+           note: each sps_row counts with the 52.27 mW of its own run
+   PASS  ir           2 of 2 items passed, 2625 s
+
+   VDD  Total power 4.23e-01 W   Worstcase IR drop 7.28e-03 V   Percentage drop 1.04 %
+   VSS  Total power 4.23e-01 W   Worstcase IR drop 7.04e-03 V   Percentage drop 1.01 %
+
+against 2.20% and 1.95% at 1,024 mW before. The worst VDD node is now
+``clkbuf_leaf_74_clk_top_regs`` at (117.99, 171.45), on the spine's second
+rail, and no longer on the lowest one.

@@ -391,3 +391,186 @@ flow's worst slack.
      - not read
      - not counted
      - none in guide checks, stopped unfinished
+
+Top over the gated row, routed
+------------------------------
+
+The fifth run's hook routed. The top was taken to GDS over the gated row
+(``build/keep/top_s5a``, flow files of commit ``866a17f``, 8 threads, 54
+minutes from global route): detailed routing ended with no violations in
+40 minutes. Its flow report (``report_timing.tcl`` with the flow's SPEF)
+read setup -37.4 ps at the slow corner, on the enable of a clock gate in
+the alert table (``u_table.g_entry[12].u_entry.u_key_gate.u_icg/ENA``), hold
++3.8 ps at the fast corner, and 2,710 hold buffers, 9.74% of cell area.
+Repair had stopped on the ``scan_en`` misses above and never reached the
+clock gate. Flat timing (``build/flat/s5a``) read tap spread 11.5 ps, flop
+skew 47.4 ps and insertion 444.7 ps at SS, and the port registers
+of ``clk`` within 14.6 ps early and 4.7 ps late of their mean.
+
+Sixth run: four changes
+-----------------------
+
+The sixth run (``build/keep/top_s5b``, commit ``c8c6e67``, on the row
+rebuilt with the denser M5 grid) carried four changes, each at its cause:
+
+* ``top_pdn_rails.tcl`` joins the spine's lowest VDD rail to its 97 M5
+  straps (PDN-0195, see ``top_ir.rst``)::
+
+     [INFO FLW-1134] Top grid: 97 M5 strap ends joined to the outermost rail of their net.
+
+* The post-tree hook places each input buffer 3 um inside the core at its
+  pin (214 buffers) and frees the HB delay cells for hold repair alone.
+* The flow SDC bounds ``scan_en`` by the shift budget (4 ns, clock latency
+  left out) instead of the core period; sign-off never times it.
+
+It routed with no violations (detailed route 35 minutes, 8 threads).
+Global route read setup +20.1 ps (the repair margin) and hold +5.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow report, flow SPEF)
+     - ``top_s5a``
+     - ``top_s5b``
+   * - setup WNS at SS
+     - -37.4 ps (clock gate enable)
+     - -10.9 ps (``alert_ready``), TNS -243 ps
+   * - hold WNS at FF
+     - +3.8 ps
+     - +3.1 ps
+   * - hold buffers
+     - 2,710, 197.6 um2, 9.74%
+     - 1,386, 138.6 um2, 7.05%
+   * - cells, SLVT share
+     - 13,511, 13.0%
+     - 12,166, 13.9%
+
+Sign-off's ``power,ir,electrical`` on ``top_s5b``
+(``build/signoff/top_s5b_pie``) read the IR drop at 0.91% VDD and 0.74% VSS
+against 1.5%. It counted each row with its Liberty power only, since the
+row had no whole sign-off run in that build, so that figure is an
+estimate. The electrical check failed on two new pins::
+
+   fail slew/func/SS: 2 pins over; worst _13720_/B2 0.4326 ns (at most 0.32), _14521_/B 0.4326 ns (at most 0.32)
+
+Both are loads of ``input303``, a ring input buffer now at its pin on the
+south edge (169.7, 4.3), whose one net runs 152 um north to the ring node
+at (173.7, 156.3) with no repeater. The placement estimate had kept it
+under the limit. Flat timing (``build/flat/s5b``) missed setup by 6.1 ps
+at SS (the same ``alert_ready`` paths) and hold by 6.0 ps at FF, from
+``ring_in_data[15]`` into ``u_regs.u_node.frame_write``, whose clock
+arrives with 165 ps of slew. The tree builder had hung the ring
+registers' tree on the tree to the rows' ``ring_clk`` pins at a point in
+the channel east of ``u_row6`` (``clkbuf_regs_0_`` at (252.9, 96.4)
+against (241.9, 171.2) in ``top_s5a``), so a leaf buffer at (252.9, 80.2)
+drove 12 registers at (170, 155). The ring clock's flop skew rose from
+37.4 to 71.6 ps, and two ring port registers lay 32.4 ps after the mean
+of their group (the window is 30 ps).
+
+The ``alert_ready`` miss comes from the port path itself: the input buffer
+at the pin (BUFx2, 128 ps of slew into a long wire) and a BUFx6f that
+fans out to 42 of the 78 alert data enables. The budget counts from the
+late arrival at the reference register (450.5 ps) while the capturing
+register's early arrival is 384.6 ps: 5% derate each way on about 440 ps
+of unshared clock path, with no reconvergence credit against a reference
+pin.
+
+Seventh and eighth runs
+-----------------------
+
+The seventh run (``build/logs/s5c_top_final.log``) gathered the ring
+registers' tree at its registers (each buffer to the centroid of its loads,
+leaves first) and repaired every net with ``repair_design
+-max_wire_length 80``. That put 463 buffers on 340 nets, among them the
+broadcast to the rows, and global route opened at::
+
+   0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -472.121 | -14706.7 | -1829.4 | 115 | u_row0/upd_key[30]
+
+Repair left -38.5 ps there, and the run was stopped in detailed routing.
+
+The eighth run (``build/keep/top_s5d``, commit ``a8f6165``, 8 threads, 49
+minutes from the tree) keeps the gathered ring tree and repeats only the
+nets of the input buffers that stand at their pins, with BUFx4 repeaters in
+equal lengths of at most 80 um::
+
+   [INFO FLW-1115] Top ring clock: 16 buffers of the registers' tree moved to their loads.
+   [INFO FLW-1114] Top ports: 214 input buffers placed at their pins, 77 repeaters on their nets.
+
+Global route read setup +20.0 ps and hold +5.0 ps after repair, and
+detailed routing ended with no violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top_s5b``
+     - ``top_s5d``
+   * - flow setup WNS at SS
+     - -10.9 ps
+     - +0.4 ps (``alert_ready``)
+   * - flow hold WNS at FF
+     - +3.1 ps
+     - +3.5 ps
+   * - hold buffers
+     - 1,386, 7.05%
+     - 1,331, 133.2 um2, 6.78%
+   * - cells, SLVT share
+     - 12,166, 13.9%
+     - 12,173, 14.0%
+   * - flat setup, func SS
+     - -6.1 ps
+     - -2.1 ps (``alert_ready``)
+   * - flat hold, func FF
+     - -6.0 ps (ring input)
+     - met
+   * - tap spread, SS / FF
+     - 5.1 / 4.0 ps
+     - 4.9 / 3.8 ps
+   * - clk flop skew, SS / FF
+     - 59.6 / 70.1 ps
+     - 59.5 / 69.3 ps
+   * - ring_clk flop skew, SS
+     - 71.6 ps
+     - 44.3 ps
+   * - port registers of clk, SS (early, late of their mean)
+     - 27.0, 15.2 ps
+     - 25.1, 12.9 ps
+   * - port registers of ring_clk, SS
+     - 17.5, 32.4 ps (missed)
+     - 16.4, 14.0 ps
+
+Scan shift passes on this top (``build/scan/top_s5d``): 32,053 flops on
+chain 0 and 547 on chain 1.
+
+The flat setup miss that is left (-2.1 ps at SS) is the ``alert_ready``
+port path described above. Its budget counts from the late arrival at the
+reference register, and the capturing register's early arrival lies about
+45 ps before it under the 5% derates, with no reconvergence credit.
+
+Whole sign-off of the eighth run
+--------------------------------
+
+``signoff run signoff/sps_top.toml -j 6 --record`` on ``top_s5d``
+(``build/signoff/top``), after the row's own whole run
+(``build/signoff/row``)::
+
+   PASS  electrical   13 of 13 items passed, 700 s
+   PASS  slack        30 of 30 items passed, 700 s
+   PASS  power        4 of 4 items passed, 2014 s
+           note: each sps_row counts with the 52.27 mW of its own run
+   FAIL  clocks       14 of 16 items passed, 2108 s
+           fail slew/func/TT: 63.766 ps (at most 60), ring_out_valid$_SDFF_PN0_/CLK; 4 of 2504 pins over
+           fail slew/shift/TT: 63.766 ps (at most 60), ring_out_valid$_SDFF_PN0_/CLK; 4 of 2504 pins over
+   PASS  ir           2 of 2 items passed, 2625 s
+
+Worst slack from the run's reports: setup +0.4 ps (func, SS), hold +2.9 ps
+(FF). The ring input slew of the earlier top is gone.
+
+The clock slew miss comes from the gathered ring subtree. The leaf
+``clknet_3_0_0_ring_clk_regs`` serves ten registers at the ring node
+(about (170, 157)) and two at the south edge beside their pins,
+``ring_out_valid`` at (166.3, 4.9) and the ring reset synchronizer's first
+stage at (168.3, 4.1). Moved to the centroid of its loads, its buffer
+stands at (176.0, 129.9) and drives 125 um to those two. The next step is
+a leaf buffer of their own for the sinks that lie more than 50 um from
+their leaf's centroid, judged at the tree before routing.

@@ -8,23 +8,26 @@ superspreader. It is built in ASAP7 as one top level (`sps_top`) and one
 hardened row partition (`sps_row`) placed eight times, with 112 register-file
 macros in all.
 
-The design is **not signed off**. Two RTL changes came after the freeze:
-each row's launch gap now varies (design-review case DR-15), and each
-register file port's clock is gated with its enable, which took the row
-from 127.4 to 52.3 mW in the workload. The rebuilt row is routed to GDS,
-and its whole `signoff` run (`build/signoff/row_v2`) passes everything but
-its own IR drop, 1.081% VDD against 1.0%, peaking among the new clock gates
-([runs/row_clock_gates.rst](runs/row_clock_gates.rst)). The top has not yet
-been routed over the gated row. Detailed routing stopped on the H-tree's
-drop guides, whose rewrite was then replaced, and the next run was stopped
-unfinished ([runs/top_route.rst](runs/top_route.rst)). The top's figures below
-therefore come from the top routed over the ungated row, whose whole
-`signoff` run (`build/signoff/top_full3`) passed everything but static IR
-drop (2.20% VDD and 1.95% VSS against 1.5%, `build/signoff/top_ir3`) and
-the slew at one ring input buffer. Flat timing of that top meets the
-clock-tree, hold and hop targets and misses setup by 5.8 ps on
-`alert_ready`, and its hold buffers are 9.15% of its cell area against 8%.
-Each miss is listed in `signoff/pending` with its cause.
+The design is **not signed off**. Both levels are routed to GDS from the
+current flow files. The row's whole `signoff` run (`build/signoff/row`,
+flow files of commit `a8f6165`) passes every check. Its IR drop, which had
+missed 1.0% once the register file clocks were gated, now reads 0.27% VDD
+with the core grid's M5 pairs every 2.7 um
+([runs/row_clock_gates.rst](runs/row_clock_gates.rst)); the run's verdict
+was SIGNOFF FAIL only because `signoff/pending` still listed that miss.
+The top was rebuilt over that row with its spine rail joined to M5, its
+input buffers at their pins with repeaters, its ring clock subtree gathered
+at its registers and the HB delay cells freed for hold repair
+([runs/top_route.rst](runs/top_route.rst)). Its whole `signoff` run
+(`build/signoff/top`) passes setup and hold in every mode and corner
+(+0.4 ps and +2.9 ps), electrical, power and IR drop (1.04% VDD, 1.01%
+VSS with the rows at their own 52.3 mW), LVS and the bench, and fails
+`clocks` on four ring clock pins at 63.8 ps of slew against 60 ps at TT,
+where one leaf of the ring registers' tree still spans 125 um. Flat timing
+of the two routed levels meets every clock-tree, hold, hop and
+port-register target and misses setup by 2.1 ps on `alert_ready`. Both
+misses are listed in `signoff/pending`. Release 1.0 has not been made: no
+`make signoff` has yet run from a clean checkout at one commit.
 
 ![Routed top level: eight row partitions around the spine](runs/sps_top_route.png)
 
@@ -32,28 +35,34 @@ Each miss is listed in `signoff/pending` with its cause.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | sign-off run `row_v2` |
-| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | sign-off run `row_v2` |
-| alert latency, contended | no limit | 24 | sign-off run `row_v2` |
-| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | sign-off run `top_full3` |
-| coverage, lines and branches | sign-off bars | 100% and 100% at both levels | [runs/bench.rst](runs/bench.rst) |
-| row power, workload at TT | no limit | 52.3 mW (127.4 mW before the register file clocks were gated) | sign-off run `row_v2` |
-| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +2.9 ps, hold +6.4 ps | row sign-off run `row_v2` ([runs/row_clock_gates.rst](runs/row_clock_gates.rst)) |
-| top setup and hold, every mode and corner, extracted | 0 ps or better | passes (top over the ungated row) | top sign-off run `top_full3` |
-| IR drop per rail | 1.0% in a row, 1.5% at the top | row 1.081% VDD, 0.894% VSS (missed, gated row); top 2.20% VDD, 1.95% VSS over the ungated row (missed) | sign-off runs `row_v2`, `top_ir3` ([runs/row_clock_gates.rst](runs/row_clock_gates.rst), [runs/top_ir.rst](runs/top_ir.rst)) |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | sign-off runs `row_v2`, `top_full3` |
-| slew, capacitance | Liberty and sign-off limits | row passes; top one pin over, 0.360 ns against 0.32 ns (missed) | sign-off runs `row_full5`, `top_full3` |
-| hold buffers | under 8% of cell area | row 5.02%; top 9.15% (missed); both levels 5.4% | `flow/scripts/report_timing.tcl` on each routed level |
-| SLVT share of cells | at most 32% | row 7.9%, top 13.1% (routed) | `flow/scripts/report_timing.tcl` |
+| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | row sign-off run `build/signoff/row` |
+| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | row sign-off run |
+| alert latency, contended | no limit | 24 | row sign-off run |
+| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | row sign-off run |
+| coverage, lines and branches | sign-off bars | lines 100%, branches 98.6% (row run); 100% and 100% in CI | row sign-off run, [runs/bench.rst](runs/bench.rst) |
+| mutants | sign-off bars | 90% (control 100%) | row sign-off run |
+| row power, workload at TT | no limit | 52.3 mW (127.4 mW before the register file clocks were gated) | row sign-off run |
+| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +5.2 ps, hold +3.3 ps | row sign-off run |
+| top setup and hold, every mode and corner, extracted | 0 ps or better | setup +0.4 ps, hold +2.9 ps | top sign-off run `build/signoff/top` |
+| IR drop per rail | 1.0% in a row, 1.5% at the top | row 0.27% VDD, 0.34% VSS; top 1.04% VDD, 1.01% VSS, rows at 52.3 mW | row and top sign-off runs ([runs/row_clock_gates.rst](runs/row_clock_gates.rst), [runs/top_ir.rst](runs/top_ir.rst)) |
+| DRC, LVS | no class beyond a stock block's | row passes; top LVS passes, DRC still running in that run when these figures were written | row and top sign-off runs |
+| slew, capacitance | Liberty and sign-off limits | row and top pass | row and top sign-off runs |
+| hold buffers | under 8% of cell area | row 5.07%, top 6.78% | `flow/scripts/report_timing.tcl` on each routed level |
+| SLVT share of cells | at most 32% | row 5.3%, top 14.0% (routed) | `flow/scripts/report_timing.tcl` |
 | row utilization at start | 53% | 52.9% planned, 53.7% placed | `scripts/check_floorplan.tcl` |
 | M6 tracks left to the top | at least one third | 35.7% in the least period | `scripts/check_floorplan.tcl` |
-| scan shift, every chain | passes | gated routed row: 3,703 and 59 flops; routed top over the ungated rows: 31,981 and 547 flops | `make scan-shift-row`, `scan-shift-top` |
-| cells | about 22,000 per row, 14,000 top | 16,260 per row, 13,346 top, routed | [runs/cell_count.rst](runs/cell_count.rst) |
-| clock insertion across both levels | at most 595 ps | 444.1 ps at SS, 308.7 ps at FF | flat timing of the routed top ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
-| flop skew across both levels | at most 100 ps | 50.5 ps at SS, 60.6 ps at FF | flat timing of the routed top |
-| H-tree tap spread | at most 15 ps | 9.0 ps at SS, 6.8 ps at FF | flat timing of the routed top |
-| report hop hold, SS and FF | 0 ps or better | +33.7 ps worst (`u_row0` into the top, FF) | flat timing of the routed top |
-| flat setup and hold, every mode | 0 ps or better | setup -5.8 ps at SS (`alert_ready`, missed), hold +4.0 ps | flat timing of the routed top |
+| scan shift, every chain | passes | row: 3,703 and 59 flops; top: 32,053 and 547 flops | `scripts/scan_shift.sh` (`build/scan/row_s5`, `build/scan/top_s5d`) |
+| cells | about 22,000 per row, 14,000 top | 16,190 per row, 12,173 top, routed | [runs/cell_count.rst](runs/cell_count.rst) |
+| clock insertion across both levels | at most 595 ps | 435.9 ps at SS, 302.4 ps at FF | flat timing of the routed top ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
+| flop skew across both levels | at most 100 ps | 59.5 ps at SS, 69.3 ps at FF | flat timing of the routed top |
+| H-tree tap spread | at most 15 ps | 4.9 ps at SS, 3.8 ps at FF | flat timing of the routed top |
+| port registers about their mean | within 30 ps | clk 25.1 ps early, 12.9 ps late; ring_clk 16.4 and 14.0 ps (SS) | flat timing of the routed top |
+| report hop hold, SS and FF | 0 ps or better | +27.4 ps worst (`u_row0` into the top, FF) | flat timing of the routed top |
+| flat setup and hold, every mode | 0 ps or better | setup -2.1 ps at SS (`alert_ready`, missed), hold +3.8 ps (FF) | flat timing of the routed top |
+
+The flat-timing, hold-buffer, SLVT and scan figures come from the routed
+top `build/keep/top_s5d` and the routed row `build/flow/sps_row` (flow
+files of commit `a8f6165`), with the flow's SPEFs.
 
 ## What you need
 
@@ -78,13 +87,13 @@ coverage on the row and coverage on the top; and the row flow through
 placement with the floorplan check, `signoff --early` on the placed row,
 the placed row's views, the top's synthesis and `signoff --early` on the
 top's netlist. Trials in a fresh clone with an empty HOME took 21 minutes, and
-35 to 42 minutes while other runs loaded the machine (the last at `2e31162`).
+35 to 42 minutes while other runs loaded the machine (the last at `a8f6165`, 36 minutes).
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels to GDS, full `signoff` on each, scan shift and flat timing (hours, outside CI) |
+| `make signoff` | both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift and flat timing; each step's exit code in `build/status` (hours, outside CI) |
 | `make -f flow/flow.mk row-final`, `top-final` | a level through its clock tree, routing and GDS |
 | `make test` | checks that need no layout |
 | `make place` | both levels through placement, floorplan checks, early sign-off |
@@ -128,20 +137,18 @@ test, written in its commit message.
 ## Closed and open
 
 Closed: specification and interface, reference model, full-size RTL of both
-levels, bench with eleven runs passing through `signoff` and 100% line and
-branch coverage in CI, mutants above their bars, the DR-15 phase lock
-(bench run `launch_lock`), the register file clock gating, the row routed
-to GDS with everything but its IR drop passing, the top routed to GDS over
-the ungated row with a whole `signoff` run, scan shift through every chain
-of the gated row (3,703 and 59 flops) and of the top over the ungated row, flat timing of that
-design with the clock-tree targets met, and the hand-off views and
-integration notes ([doc/integration.rst](doc/integration.rst)), built from
-the earlier routed databases.
+levels, bench with eleven runs passing through `signoff`, mutants above
+their bars, the DR-15 phase lock (bench run `launch_lock`), the register
+file clock gating, the row routed to GDS with every sign-off check passing,
+the top routed to GDS over that row (every top sign-off check passing but `clocks`; its DRC had not finished when this was written), scan shift through every
+chain of both levels, flat timing with the clock-tree, hold, hop and
+port-register targets met, hold buffers and SLVT under their limits at both
+levels, and the hand-off scripts and integration notes
+([doc/integration.rst](doc/integration.rst)).
 
-Open, each listed in `signoff/pending`: the row's IR drop at the new clock
-gates, the top's routing over the gated row, the top's IR drop, one ring
-input slew, the top's hold-buffer share and the flat setup miss at
-`alert_ready`. The top's sign-off, scan shift, flat timing and the hand-off
-views have not yet been run over the gated row. The specification's
-planned cell counts were not reached
-([runs/cell_count.rst](runs/cell_count.rst)).
+Open: the flat setup miss of 2.1 ps on `alert_ready`, listed in
+`signoff/pending`, and the ring clock pin slew at the top (`sps_top:clocks`). The hand-off views were built only from earlier
+databases (`runs/handoff.rst`), and release 1.0 (one `make signoff` and
+`make handoff` from a clean checkout, `signoff run --release`, tag `v1.0`)
+has not been made. The specification's planned cell counts were not
+reached ([runs/cell_count.rst](runs/cell_count.rst)).
