@@ -574,3 +574,15 @@ stage at (168.3, 4.1). Moved to the centroid of its loads, its buffer
 stands at (176.0, 129.9) and drives 125 um to those two. The next step is
 a leaf buffer of their own for the sinks that lie more than 50 um from
 their leaf's centroid, judged at the tree before routing.
+
+The run ended::
+
+   PASS  drc          3 of 3 items passed, 4082 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sps_row: build/signoff/row/report.json says FAIL
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sps_top (not signed off): 27 passed; failed: clocks, levels
+
+``levels`` reads the row run's verdict, which failed only on its stale
+pending row. ``runs/signoff.csv`` now holds this run's figures (top power
+423.4 mW with the rows, setup +0.4 ps).

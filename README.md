@@ -21,9 +21,10 @@ at its registers and the HB delay cells freed for hold repair
 ([runs/top_route.rst](runs/top_route.rst)). Its whole `signoff` run
 (`build/signoff/top`) passes setup and hold in every mode and corner
 (+0.4 ps and +2.9 ps), electrical, power and IR drop (1.04% VDD, 1.01%
-VSS with the rows at their own 52.3 mW), LVS and the bench, and fails
-`clocks` on four ring clock pins at 63.8 ps of slew against 60 ps at TT,
-where one leaf of the ring registers' tree still spans 125 um. Flat timing
+VSS with the rows at their own 52.3 mW), DRC, LVS and the bench. It fails `clocks` on four
+ring clock pins at 63.8 ps of slew against 60 ps at TT, where one leaf of
+the ring registers' tree still spans 125 um, and `levels`, which reads the
+row run's stale FAIL. Flat timing
 of the two routed levels meets every clock-tree, hold, hop and
 port-register target and misses setup by 2.1 ps on `alert_ready`. Both
 misses are listed in `signoff/pending`. Release 1.0 has not been made: no
@@ -45,7 +46,7 @@ misses are listed in `signoff/pending`. Release 1.0 has not been made: no
 | row setup and hold, every mode and corner, extracted | 0 ps or better | setup +5.2 ps, hold +3.3 ps | row sign-off run |
 | top setup and hold, every mode and corner, extracted | 0 ps or better | setup +0.4 ps, hold +2.9 ps | top sign-off run `build/signoff/top` |
 | IR drop per rail | 1.0% in a row, 1.5% at the top | row 0.27% VDD, 0.34% VSS; top 1.04% VDD, 1.01% VSS, rows at 52.3 mW | row and top sign-off runs ([runs/row_clock_gates.rst](runs/row_clock_gates.rst), [runs/top_ir.rst](runs/top_ir.rst)) |
-| DRC, LVS | no class beyond a stock block's | row passes; top LVS passes, DRC still running in that run when these figures were written | row and top sign-off runs |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | row and top sign-off runs |
 | slew, capacitance | Liberty and sign-off limits | row and top pass | row and top sign-off runs |
 | hold buffers | under 8% of cell area | row 5.07%, top 6.78% | `flow/scripts/report_timing.tcl` on each routed level |
 | SLVT share of cells | at most 32% | row 5.3%, top 14.0% (routed) | `flow/scripts/report_timing.tcl` |
@@ -140,7 +141,7 @@ Closed: specification and interface, reference model, full-size RTL of both
 levels, bench with eleven runs passing through `signoff`, mutants above
 their bars, the DR-15 phase lock (bench run `launch_lock`), the register
 file clock gating, the row routed to GDS with every sign-off check passing,
-the top routed to GDS over that row (every top sign-off check passing but `clocks`; its DRC had not finished when this was written), scan shift through every
+the top routed to GDS over that row (every top sign-off check passing but `clocks`, and `levels`, which reads the row's stale verdict), scan shift through every
 chain of both levels, flat timing with the clock-tree, hold, hop and
 port-register targets met, hold buffers and SLVT under their limits at both
 levels, and the hand-off scripts and integration notes
