@@ -6,7 +6,8 @@ BUILD ?= build
 
 .PHONY: all test ci ci-function-top ci-function-row ci-flow model-test cases cases-check elab-check \
         fourstate bench bench-row bench-top bench-mutants coverage-top early early-row early-top early-top-placed \
-        floorplan-check place signoff flat-timing scan-shift scan-shift-row scan-shift-top scan-shift-bad clean
+        floorplan-check place signoff flat-timing scan-shift scan-shift-row scan-shift-top scan-shift-bad \
+        cell-shares cell-shares-bad clean
 
 all: ci
 
@@ -79,6 +80,14 @@ scan-shift-top:
 scan-shift-bad:
 	OUT=$(BUILD)/scan/bad_inputs tests/scan/bad_inputs.sh $(SCAN_ROW_ODB)
 
+# Hold-buffer and SLVT shares of the routed levels, and their bad inputs
+cell-shares:
+	SHARES_ODB=$(ROW_FINAL) SHARES_LEVEL=sps_row openroad -exit -no_splash scripts/cell_shares.tcl
+	SHARES_ODB=$(TOP_FINAL) SHARES_LEVEL=sps_top openroad -exit -no_splash scripts/cell_shares.tcl
+
+cell-shares-bad:
+	OUT=$(BUILD)/shares/bad_inputs tests/shares/bad_input.sh $(ROW_FINAL)
+
 # Flat timing of both levels, one sta session a mode and corner
 FLAT_ARGS ?=
 
@@ -107,10 +116,13 @@ signoff-steps: signoff-row signoff-top
 signoff-row: row-final
 	$(STEP) row_signoff $(SIGNOFF) run signoff/sps_row.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/row
 	OUT=$(BUILD)/scan/row $(STEP) row_scan_shift scripts/scan_shift.sh row $(ROW_FINAL)
+	SHARES_ODB=$(ROW_FINAL) SHARES_LEVEL=sps_row $(STEP) row_cell_shares openroad -exit -no_splash scripts/cell_shares.tcl
+	$(STEP) fourstate tests/fourstate/run.sh
 
 signoff-top: top-final signoff-row
 	$(STEP) top_signoff $(SIGNOFF) run signoff/sps_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top
 	OUT=$(BUILD)/scan/top $(STEP) top_scan_shift scripts/scan_shift.sh top $(TOP_FINAL) $(ROW_FINAL)
+	SHARES_ODB=$(TOP_FINAL) SHARES_LEVEL=sps_top $(STEP) top_cell_shares openroad -exit -no_splash scripts/cell_shares.tcl
 	$(STEP) flat_timing scripts/flat_timing.sh --out $(BUILD)/flat
 
 # Floorplan targets of the placed levels

@@ -2,6 +2,16 @@
 
 source constraints/sps_top.func.sdc
 
+# Give alert_ready 15 ps more delay in the flow
+# Flat timing counts the port budgets from the register nearest the mean
+# arrival of every register, which lies inside a row, so the 5% derates act
+# on more unshared clock path than in the top alone. On the routed top the
+# alert_ready path into u_table.alert_data had 0.4 ps alone and -2.1 ps
+# flat. The margin stays in the flow, and both sign-off modes keep 415 ps.
+# The delay is added to the existing one, since OpenSTA can't replace a
+# delay that has a reference pin.
+set_input_delay {*}$core_outside -max 430 -add_delay [get_ports alert_ready]
+
 # Free the scan enable
 # The flow times functional and shift paths in one mode, so that the scan
 # paths get hold repair too. Both sign-off modes hold scan_en constant, so

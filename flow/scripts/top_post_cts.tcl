@@ -33,6 +33,99 @@ foreach pin [all_registers -edge_triggered -clock ring_clk -clock_pins] {
     set net [[$driver findITerm A] getNet]
   }
 }
+
+# Split leaves whose registers lie apart
+# One leaf served ten registers in the spine and two at the south edge
+# (ring_out_valid and the reset synchronizer's first stage). Moved to the
+# centroid, its buffer drove 125 um and those two clock pins read 63.8 ps of
+# slew at TT against 60. A leaf whose registers reach more than 50 um from
+# their centroid is cut in two groups by two-means, and the far group gets a
+# copy of the leaf buffer, fed from the leaf's own input net, so that the
+# tree keeps its depth. The tree builder's dummy loads stay on the leaf.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {50 * $dbu}]
+set split 0
+foreach buffer [dict keys $depth] {
+  if {[dict get $depth $buffer] != 1} continue
+  set out_net [[$buffer findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] < 2} continue
+  set places [dict create]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    dict set places $iterm [list $x $y]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+  set far_sink ""
+  set far 0
+  foreach iterm $sinks {
+    set distance [expr {abs([lindex [dict get $places $iterm] 0] - [lindex $centre 0]) \
+      + abs([lindex [dict get $places $iterm] 1] - [lindex $centre 1])}]
+    if {$distance > $far} {
+      set far $distance
+      set far_sink $iterm
+    }
+  }
+  if {$far <= $reach} continue
+
+  # Assign each register to the nearer of two centres, five rounds
+  set centre_b [dict get $places $far_sink]
+  set centre_a $centre
+  for {set round 0} {$round < 5} {incr round} {
+    set group_a {}
+    set group_b {}
+    foreach iterm $sinks {
+      lassign [dict get $places $iterm] x y
+      set to_a [expr {abs($x - [lindex $centre_a 0]) + abs($y - [lindex $centre_a 1])}]
+      set to_b [expr {abs($x - [lindex $centre_b 0]) + abs($y - [lindex $centre_b 1])}]
+      if {$to_b < $to_a} { lappend group_b $iterm } else { lappend group_a $iterm }
+    }
+    foreach group {group_a group_b} centre_name {centre_a centre_b} {
+      if {![llength [set $group]]} continue
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [set $group] {
+        lassign [dict get $places $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set $centre_name [list [expr {$sum_x / [llength [set $group]]}] [expr {$sum_y / [llength [set $group]]}]]
+    }
+  }
+  if {![llength $group_a] || ![llength $group_b]} continue
+
+  # Copy the leaf buffer for the far group
+  set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
+  set copy_net [odb::dbNet_create $block "[$out_net getName]_split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $group_b {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach supply {VDD VSS} {
+    [$copy findITerm $supply] connect [$block findNet $supply]
+  }
+  $copy setLocation {*}$centre_b
+  $copy setPlacementStatus PLACED
+  dict set depth $copy 1
+  incr split
+  utl::info FLW 1116 [format "Top ring clock: %s split, %d registers at (%.1f, %.1f) on %s." [$buffer getName] \
+    [llength $group_b] [expr {[lindex $centre_b 0] / double($dbu)}] [expr {[lindex $centre_b 1] / double($dbu)}] \
+    [$copy getName]]
+}
+
+# Estimate again, since later repair refuses nets changed outside it (EST-0104)
+estimate_parasitics -placement
+
 set ring_buffers [lsort -command {apply {{a b} {expr {[dict get $::ring_depth $a] - [dict get $::ring_depth $b]}}}} \
   [dict keys [set ::ring_depth $depth]]]
 foreach buffer $ring_buffers {
@@ -86,6 +179,7 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 detailed_placement
+estimate_parasitics -placement
 
 # Repeat the long port nets
 # A ring input buffer at its pin drove 152 um to its loads, at 0.43 ns of
