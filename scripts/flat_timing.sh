@@ -124,4 +124,9 @@ if [ $status -ne 0 ]; then
   echo "flat_timing: FAIL"
   exit 1
 fi
+if [ "$missed" -ne 0 ]; then
+  echo "flat_timing: FAIL $missed limits missed:"
+  grep " missed$" "$figures" | sed 's/^/  /'
+  exit 1
+fi
 echo "flat_timing: complete"

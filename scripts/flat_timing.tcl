@@ -22,10 +22,12 @@ proc note {text} {
   close $channel
 }
 
-proc figure {name value {limit ""}} {
+proc figure {name value {limit ""} {bound max}} {
   if {![string is integer -strict $value]} { set value [format %.1f $value] }
   set line "FIGURE $::scene.$name $value"
-  if {$limit ne ""} {
+  if {$limit ne "" && $bound eq "min"} {
+    append line " limit min $limit [expr {$value >= $limit ? "met" : "missed"}]"
+  } elseif {$limit ne ""} {
     append line " limit $limit [expr {$value <= $limit ? "met" : "missed"}]"
   }
   lappend ::figures $line
@@ -199,8 +201,12 @@ foreach {check side} {setup max hold min} {
   if {abs($worst) > 1e-3} { fail "no $check check" }
   figure ${check}_wns_ps [expr {min(0.0, [picoseconds $worst])}]
   figure ${check}_tns_ps [picoseconds [sta::total_negative_slack_cmd $side]]
-  figure ${check}_worst_slack_ps [picoseconds $worst]
+  figure ${check}_worst_slack_ps [picoseconds $worst] 0 min
 }
+
+# Report the worst path of each check
+report_paths "Worst setup path" 1 -path_delay max
+report_paths "Worst hold path" 1 -path_delay min
 
 # Report paths across the row boundaries
 set boundary {}
@@ -224,7 +230,7 @@ foreach source [lrange $chain 0 end-1] target [lrange $chain 1 end] {
   set through [get_pins "$source/chain_out_valid $source/chain_out_data*"]
   foreach {check side} {hold min setup max} {
     set title "Hop $source to $target, $check"
-    figure hop_${source}_${target}_${check}_ps [report_paths $title 1 -path_delay $side -through $through]
+    figure hop_${source}_${target}_${check}_ps [report_paths $title 1 -path_delay $side -through $through] 0 min
     set endpoint_row [expr {[regexp {^(u_row[0-7])/} $::worst_endpoint -> row] ? $row : "top"}]
     if {$endpoint_row ne $target} { fail "$title ends at $::worst_endpoint" }
   }
