@@ -266,10 +266,26 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        a leaf and a ring input 6.0 ps short of hold at FF.
      - moderate
      - The post-tree hook moves each buffer of that subtree to the centroid
-       of its loads, leaves first. One leaf serves ten registers at the
-       ring node and two at the south edge, so its buffer still drives
-       125 um to those two.
-     - Flat hold is met and the ring clock's flop skew fell from 71.6 to
-       44.3 ps, but top sign-off reads 63.8 ps of clock pin slew at TT
-       against 60 ps on four pins. Open, listed in ``signoff/pending``
-       under ``sps_top:clocks``.
+       of its loads, leaves first. A leaf whose registers reach more than
+       50 um from their centroid is split first, and a copy of its buffer
+       on the same input net drives the far group (the two south-edge
+       registers of one leaf).
+     - Flat hold is met, and the ring clock's flop skew fell from 71.6 to
+       37.9 ps. Before the split, top sign-off read 63.8 ps of clock pin
+       slew at TT against 60 ps on four pins. In the release build the
+       top's ``clocks`` check passes (``runs/top_route.rst``,
+       ``runs/release.rst``).
+   * - DR-22
+     - Found later in sign-off of the release top. Hold repair after the
+       tree put an HB4xp67 delay cell on the path from
+       ``u_table.waiting[0]`` into ``u_table.alert_data[10]``. Routed, the
+       path misses setup by 2.7 ps at SS, with 119 ps in that cell, while
+       hold through it has +73.4 ps at FF.
+     - moderate
+     - None in the flow yet. The fix is an ECO stage on the routed top
+       that takes out hold buffers which the routed parasitics no longer
+       need. One trial with the router's default settings did not
+       converge (``runs/top_route.rst``).
+     - Top sign-off and flat timing of the release build fail on this
+       path. Open, listed in ``signoff/pending`` under
+       ``sps_top:slack`` and ``flat_timing``.

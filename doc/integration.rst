@@ -10,11 +10,11 @@ its signal pins on the west and south edges. This guide gives what you need
 for that and names the run behind every figure. Port behaviour and the ring
 registers are in ``interface.rst``.
 
-Figures marked *hand-off run* come from ``make handoff-views`` on the routed
-databases that the sign-off runs ``row_full6`` and ``top_full3`` judged
-(``runs/handoff.rst``). Both levels are being rebuilt, so the release
-figures are collected at the end of this guide, where the release run has
-yet to fill them in.
+Every figure in this guide comes from release 1.0 (tag ``v1.0``, commit
+``cb1c8d8``): ``make signoff`` and then ``make handoff`` in a fresh clone of
+that commit (``runs/release.rst``, ``runs/handoff.rst``). The row is
+signed off. The top is not: its sign-off fails setup by 2.7 ps on one path
+inside the block (see the open items at the end).
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ the supply pins are its M9 straps. The abstract defines no halo. No
 spacing to neighbouring blocks has been checked, because no chip-level
 DRC has been run.
 
-.. list-table:: Signal pins (``sps_top.pins.csv`` of the hand-off run)
+.. list-table:: Signal pins (``sps_top.pins.csv`` of the release hand-off)
    :header-rows: 1
 
    * - pins
@@ -100,25 +100,25 @@ Currents are the power over 0.7 V.
      - VSS drop
      - run
    * - ``sps_row``, each
-     - 127.4 mW
-     - 182 mA
+     - 52.3 mW
+     - 75 mA
      - 1.0% (7.0 mV)
-     - 0.90% (6.27 mV)
-     - 0.90% (6.30 mV)
-     - ``row_full6``
+     - 0.27%
+     - 0.34% (2.35 mV)
+     - release, row sign-off
    * - ``sps_top`` with its rows
-     - 1,024 mW (5.5 mW of the top's own cells)
-     - 1.46 A, 22.9 mA a pad
+     - 423.4 mW (5.3 mW of the top's own cells)
+     - 605 mA, 9.4 mA a pad
      - 1.5% (10.5 mV)
-     - 2.20% (15.4 mV)
-     - 1.95% (13.7 mV)
-     - ``top_ir3``
+     - 1.008% (7.06 mV)
+     - 1.010% (7.07 mV)
+     - release, top sign-off
 
 The top's figures count each row with the power of the row's own run. The
-top misses its share on both rails. The worst VDD node lies on the spine's
-lowest cell row, whose M2 to M5 vias pdngen removed, and the worst VSS node
-at the centre of ``u_row4`` (``runs/top_ir.rst``). Added, the two levels
-drop at most 3.10% on VDD and 2.85% on VSS against 2.5%.
+row's VDD figure is that of the same row in the previous build
+(``runs/row_clock_gates.rst``), whose layout and power are the same; the
+release run reports the worse rail, VSS. Added, the two levels drop at
+most 1.35% on either rail against 2.5%.
 
 Clocks
 ------
@@ -146,34 +146,34 @@ chains have no clocks of their own: in ``shift`` both ``clk`` and
      - run
    * - ``clk`` insertion, port to the latest flop
      - 595 ps
-     - 444.1 ps
-     - 308.7 ps
-     - hand-off run, flat timing
+     - 438.5 ps
+     - 304.6 ps
+     - release, flat timing
    * - ``clk`` flop skew across both levels
      - 100 ps
-     - 50.5 ps
-     - 60.6 ps
-     - hand-off run, flat timing
+     - 51.3 ps
+     - 64.6 ps
+     - release, flat timing
    * - H-tree tap spread
      - 15 ps
-     - 9.0 ps
-     - 6.8 ps
-     - hand-off run, flat timing
-   * - ``clk`` mean arrival at the top's port registers
+     - 4.6 ps
+     - 3.8 ps
+     - release, flat timing
+   * - ``clk`` mean arrival at the top's registers
      -
-     - 411.1 ps
-     - 258.7 ps
-     - hand-off run, ``sps_top/timing``
+     - 403.4 ps
+     - 252.1 ps
+     - release, top sign-off
    * - ``ring_clk`` insertion
      -
-     - 273.5 ps
-     - 179.3 ps
-     - hand-off run, flat timing
-   * - ``ring_clk`` mean arrival at the top's port registers
+     - 272.3 ps
+     - 177.4 ps
+     - release, flat timing
+   * - ``ring_clk`` mean arrival at the top's registers
      -
-     - 251.6 ps
-     - 155.5 ps
-     - hand-off run, ``sps_top/timing``
+     - 250.0 ps
+     - 151.5 ps
+     - release, top sign-off
 
 Port budgets
 ------------
@@ -271,13 +271,13 @@ passed in simulation (``make scan-shift-top``).
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
-     - 31,981
-     - ``u_header.header_count[24]``, eight rows of 3,694, 2,428 top flops
+     - 32,053
+     - one top entry register, eight rows of 3,703, then the other top flops
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``ring_clk``
      - 547
-     - ``ring_out_data[14]``, eight rows of 59, 74 top flops
+     - one top entry register, eight rows of 59, then the other top flops
 
 The full order of each chain is in ``build/scan/top/sps_top/chain_0.txt``
 and ``chain_1.txt``.
@@ -384,12 +384,14 @@ partition changes.
 What was run
 ------------
 
-Sign-off passes for the row (``row_full6``, ``SIGNOFF PASS``). The top's
-whole run (``top_full3``) fails on IR drop and on one input slew, and its
-power, IR and level checks were run again once the row had passed
-(``top_ir3``). Flat timing of both levels, the per-level timing reports and
-the standalone SDC comparison were run in the hand-off run. Scan shift
-through every chain was simulated on the routed levels.
+The release build ran ``signoff`` on both levels, whole and with
+``--release``. The row gives ``SIGNOFF PASS`` in both. The top gives
+``SIGNOFF FAIL`` in both, on setup alone (-2.7 ps at SS on one endpoint);
+its IR drop, DRC, LVS, clocks, electrical, power, bench and level checks
+pass. Flat timing of both levels, the per-level timing reports, the
+standalone SDC comparison, scan shift through every chain, the four-state
+reset run and the hold-buffer and SLVT shares were run on the same
+databases (``runs/release.rst``).
 
 Nothing at chip level has been run: no chip DRC or LVS with this block, no
 timing with its Liberty models in a chip, and no dynamic IR drop or
@@ -414,70 +416,10 @@ Open items
 
    * - item
      - state
-   * - Top IR drop
-     - VDD 2.20% and VSS 1.95% against 1.5% (``top_ir3``)
-   * - Ring input slew
-     - ``input300/A``, the input buffer of ``ring_in_data[1]``, 0.360 ns at
-       SS against 0.32 ns (``top_full3``)
+   * - Top setup
+     - -2.7 ps at SS, func, from ``u_table.waiting[0]`` into
+       ``u_table.alert_data[10]``, through a hold buffer (``hold2900``,
+       HB4xp67) that hold repair placed after the clock tree and that the
+       routed design no longer needs. Top sign-off fails on it.
    * - Flat setup
-     - -5.8 ps at SS on ``alert_ready`` into ``u_table.alert_data`` (hand-off run)
-   * - Top hold buffers
-     - 9.15% of the top's cell area against 8%
-   * - DR-15, launch-limit phase lock
-     - no fix yet
-   * - Release views
-     - the views of the rebuilt databases, and the figures below
-
-Release figures
----------------
-
-The figures below are to be taken from the release run, ``make signoff``
-and then ``make handoff`` on the rebuilt databases. Each entry marked
-*[release run]* is a placeholder until then. The third column gives the
-figure of the current databases for comparison.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release run
-     - current databases
-   * - row sign-off verdict
-     - *[release run]*
-     - ``SIGNOFF PASS`` (``row_full6``)
-   * - top sign-off verdict
-     - *[release run]*
-     - ``SIGNOFF FAIL`` (``top_full3``)
-   * - row setup and hold, worst of all modes and corners
-     - *[release run]*
-     - +3.0 ps and +6.4 ps (``row_full6``)
-   * - top setup and hold, worst of all modes and corners
-     - *[release run]*
-     - +7.9 ps and +4.0 ps (``top_full3``)
-   * - flat setup at SS and hold at FF
-     - *[release run]*
-     - -5.8 ps and +4.0 ps (hand-off run)
-   * - ``clk`` insertion, SS and FF
-     - *[release run]*
-     - 444.1 ps and 308.7 ps (hand-off run)
-   * - flop skew, SS and FF
-     - *[release run]*
-     - 50.5 ps and 60.6 ps (hand-off run)
-   * - tap spread, SS and FF
-     - *[release run]*
-     - 9.0 ps and 6.8 ps (hand-off run)
-   * - ``clk`` mean arrival at the top's port registers, SS and FF
-     - *[release run]*
-     - 411.1 ps and 258.7 ps (hand-off run)
-   * - row IR drop, VDD and VSS
-     - *[release run]*
-     - 0.90% and 0.90% (``row_full6``)
-   * - top IR drop, VDD and VSS
-     - *[release run]*
-     - 2.20% and 1.95% (``top_ir3``)
-   * - power of the block
-     - *[release run]*
-     - 1,024 mW (``top_ir3``)
-   * - scan chain lengths, chains 0 and 1
-     - *[release run]*
-     - 31,981 and 547 (``build/scan/top``)
+     - the same path, -2.7 ps at SS

@@ -217,6 +217,27 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 0
      - sign-off DRC passes
      - every check passes; ``ir`` failed only on its stale pending row
+   * - ``release`` row (``runs/release.rst``)
+     - row signed off, ``SIGNOFF PASS`` also with ``--release``
+     - sign-off +5.2
+     - sign-off +3.3
+     - 0
+     - 0
+     - 16,190 cells, 2,619 um2, hold buffers 5.07%
+   * - ``top_route`` ninth run, ``release`` top (``runs/release.rst``)
+     - top routed, ``SIGNOFF FAIL`` on ``slack``
+     - sign-off -2.7 / -2.7 (``u_table.alert_data[10]``); flat -2.7
+     - sign-off +4.3; flat +4.3
+     - accepted at the clock pins only
+     - 0
+     - 12,207 cells, 1,968 um2, hold buffers 6.95%
+   * - ECO trial on a copy of the ``release`` top
+     - stopped in detailed route, not converging
+     - not reached
+     - not reached
+     - 
+     - 171, then 163
+     - one hold buffer taken out
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

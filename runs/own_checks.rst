@@ -39,10 +39,20 @@ fail, as well as on the design.
        parity, a cut SI, a cut SE, a flop moved to ``ring_clk``, a clock
        gate's SE cut and a net renamed ``scan_out[1]`` each fail
    * - ``scripts/flat_timing.sh``
-     - ran on the routed row and the placed top with placement estimates
-       (no clock tree at the top yet), so its figures are not results
+     - release build: every clock-tree, hop and port-register limit met,
+       setup -2.7 ps at SS (``runs/release.rst``). Since commit
+       ``60516d8`` it judges worst setup, worst hold and each hop against
+       0 ps and fails on a missed limit, which the release databases then
+       do on that setup path
      - a missing row SPEF, the row's SPEF given as the top's, a top SPEF
-       without the 78 ``alert_data`` nets and a relabelled SPEF each exit 1
+       without the 78 ``alert_data`` nets and a relabelled SPEF each exit 1;
+       the routed top of run s5d (setup -2.1 ps) fails the new limit
+   * - ``scripts/cell_shares.tcl``
+     - release build: row hold buffers 5.07%, SLVT 5.28%; top 6.95% and
+       13.95%, both pass
+     - ``tests/shares/bad_input.sh`` on the routed row: buffers renamed as
+       hold buffers (14.2%), the wrong level, a missing database and no
+       level each exit 1
    * - ``flow/stage_sync.sh``
      - on fake results in a copy: same content over new dates keeps every
        stage, a clock-tree hook change reruns from ``cts``, an RTL change

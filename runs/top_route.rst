@@ -586,3 +586,92 @@ The run ended::
 ``levels`` reads the row run's verdict, which failed only on its stale
 pending row. ``runs/signoff.csv`` now holds this run's figures (top power
 423.4 mW with the rows, setup +0.4 ps).
+
+Ninth run: the release build
+----------------------------
+
+Two changes went into the top for this run (commit ``cb1c8d8``), and the
+run itself is the release build: ``make signoff FLOW_CORES=8
+SIGNOFF_CORES=4`` in a fresh clone of that commit, with an empty build
+folder (``runs/release.rst``).
+
+The post-tree hook now splits a ring clock leaf whose registers reach more
+than 50 um from their centroid. Its registers are cut in two groups by
+two-means, and a copy of the leaf buffer, fed from the leaf's own input
+net, drives the far group, so the tree keeps its depth. The tree builder's
+dummy loads stay on the leaf. Only the leaf of the eighth run's miss was
+split::
+
+   [INFO FLW-1116] Top ring clock: clkbuf_3_0_0_ring_clk_regs split, 2 registers at (169.5, 5.8) on clkbuf_3_0_0_ring_clk_regs_split.
+
+The copy is made with odb, and the next incremental repair then stopped on
+``EST-0104 inconsistent parasitics state``. The hook estimates the
+parasitics again after the split and again before the repeaters are
+inserted, and the ``global_connect`` of the first try was replaced by
+connecting the copy's two supply pins.
+
+The flow SDC also gives ``alert_ready`` 430 ps of input delay in place of
+415 ps. Flat timing counts the port budgets from the register nearest the
+mean arrival of every register, which lies inside a row, so the 5% derates
+act on more unshared clock path there than in the top alone (0.4 ps alone
+and -2.1 ps flat in the eighth run). Both sign-off modes keep 415 ps.
+
+Judged at the clock tree on the eighth run's placement, with the sign-off
+SDC and placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eighth run's hook
+     - this hook
+   * - clock slew at ``ring_out_valid`` and ``sync_meta``
+     - 171 ps
+     - 14 ps
+   * - ``alert_ready`` into ``u_table.alert_data``
+     - +1.8 ps
+     - +30.8 ps
+   * - worst setup and hold after the hook (flow SDC)
+     - +7.3 ps, -23.2 ps
+     - +7.3 ps, -23.2 ps
+
+In the release build, global route kept the same overflow at the partition
+clock pins as before (8,586 on M6), detailed routing ended with 0
+violations, and the flow's SPEF gave ``alert_ready`` +11.8 ps into
+``u_table.alert_data`` in the top alone.
+
+A new setup miss
+~~~~~~~~~~~~~~~~
+
+Sign-off of the release top failed setup on one endpoint::
+
+   fail setup/func/SS: -0.002715 ns (at least 0), u_table.waiting[0]$_SDFF_PN0_/QN to u_table.alert_data[10]$_SDFFE_PN0P_/D; 1 of 6278 endpoints miss, by 0.002715 ns in all
+
+The path is inside the top. A hold buffer stands on it, an HB4xp67 delay
+cell that hold repair placed after the tree, and at SS it costs 119 ps::
+
+   59.5  119.2 1189.4 ^ hold2900/Y (HB4xp67_ASAP7_75t_R)
+   14.0   27.8 1217.2 ^ _14494_/Y (OA21x2_ASAP7_75t_SL)
+                1217.2   data arrival time
+   ...
+                  -2.7   slack (VIOLATED)
+
+With the routed parasitics, the worst hold path through that buffer has
++73.4 ps at FF, and the buffer gives 48.1 ps of it. The buffer was needed
+with the placement estimate after the tree and is no longer needed once the
+design is routed. The last repair at global route keeps a setup margin of
+20 ps, but it does not take out hold buffers, so the path stayed 2.7 ps
+short. Flat timing fails on the same path by the same amount, and the
+``alert_ready`` path that failed before no longer appears among the
+misses.
+
+An ECO stage was tried on a copy of the release top, outside the flow: the
+hold buffer was taken out, its load joined to its input net, and the
+net's wire destroyed between ``global_route -start_incremental`` and
+``-end_incremental``, then ``detailed_route`` with its default settings.
+The router worked over the whole die and found violations everywhere,
+not only at the changed net: 171 after its first pass and 163 after the
+second, 35 minutes in. It was stopped as not converging. The call did not
+pass the flow's own routing settings (layers, via-in-pin layers, the
+router's iteration limits), which is the first thing to correct. The
+ECO is not part of the flow yet, and the miss is open.

@@ -8,27 +8,19 @@ superspreader. It is built in ASAP7 as one top level (`sps_top`) and one
 hardened row partition (`sps_row`) placed eight times, with 112 register-file
 macros in all.
 
-The design is **not signed off**. Both levels are routed to GDS from the
-current flow files. The row's whole `signoff` run (`build/signoff/row`,
-flow files of commit `a8f6165`) passes every check. Its IR drop, which had
-missed 1.0% once the register file clocks were gated, now reads 0.27% VDD
-with the core grid's M5 pairs every 2.7 um
-([runs/row_clock_gates.rst](runs/row_clock_gates.rst)); the run's verdict
-was SIGNOFF FAIL only because `signoff/pending` still listed that miss.
-The top was rebuilt over that row with its spine rail joined to M5, its
-input buffers at their pins with repeaters, its ring clock subtree gathered
-at its registers and the HB delay cells freed for hold repair
-([runs/top_route.rst](runs/top_route.rst)). Its whole `signoff` run
-(`build/signoff/top`) passes setup and hold in every mode and corner
-(+0.4 ps and +2.9 ps), electrical, power and IR drop (1.04% VDD, 1.01%
-VSS with the rows at their own 52.3 mW), DRC, LVS and the bench. It fails `clocks` on four
-ring clock pins at 63.8 ps of slew against 60 ps at TT, where one leaf of
-the ring registers' tree still spans 125 um, and `levels`, which reads the
-row run's stale FAIL. Flat timing
-of the two routed levels meets every clock-tree, hold, hop and
-port-register target and misses setup by 2.1 ps on `alert_ready`. Both
-misses are listed in `signoff/pending`. Release 1.0 has not been made: no
-`make signoff` has yet run from a clean checkout at one commit.
+The design is **not signed off**. Release 1.0 (tag `v1.0`, commit
+`cb1c8d8`) was built once from a fresh clone with `make signoff` and
+`make handoff` ([runs/release.rst](runs/release.rst)). The row gives
+`SIGNOFF PASS sps_row`, in its whole run and with `--release`. The top
+gives `SIGNOFF FAIL sps_top` on one check, `slack`: one path inside the
+table, from `u_table.waiting[0]` into `u_table.alert_data[10]`, misses
+setup by 2.7 ps at SS. Hold repair put a delay cell on that path after the
+clock tree, and the routed design no longer needs it (+73.4 ps of hold
+through it at FF). Every other check of the top passes, among them the
+clock slew that failed before. Flat timing of both routed levels meets
+every clock-tree, hold, hop and port-register target and misses setup on
+the same path. The miss is listed in `signoff/pending`, and its fix, an
+ECO stage that takes such buffers out of the routed top, is open work.
 
 ![Routed top level: eight row partitions around the spine](runs/sps_top_route.png)
 
@@ -36,34 +28,37 @@ misses are listed in `signoff/pending`. Release 1.0 has not been made: no
 
 | target | limit | measured | where |
 |---|---|---|---|
-| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | row sign-off run `build/signoff/row` |
-| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | row sign-off run |
-| alert latency, contended | no limit | 24 | row sign-off run |
-| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | row sign-off run |
-| coverage, lines and branches | sign-off bars | lines 100%, branches 98.6% (row run); 100% and 100% in CI | row sign-off run, [runs/bench.rst](runs/bench.rst) |
-| mutants | sign-off bars | 90% (control 100%) | row sign-off run |
-| row power, workload at TT | no limit | 52.3 mW (127.4 mW before the register file clocks were gated) | row sign-off run |
-| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +5.2 ps, hold +3.3 ps | row sign-off run |
-| top setup and hold, every mode and corner, extracted | 0 ps or better | setup +0.4 ps, hold +2.9 ps | top sign-off run `build/signoff/top` |
-| IR drop per rail | 1.0% in a row, 1.5% at the top | row 0.27% VDD, 0.34% VSS; top 1.04% VDD, 1.01% VSS, rows at 52.3 mW | row and top sign-off runs ([runs/row_clock_gates.rst](runs/row_clock_gates.rst), [runs/top_ir.rst](runs/top_ir.rst)) |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | row and top sign-off runs |
-| slew, capacitance | Liberty and sign-off limits | row and top pass | row and top sign-off runs |
-| hold buffers | under 8% of cell area | row 5.07%, top 6.78% | `flow/scripts/report_timing.tcl` on each routed level |
-| SLVT share of cells | at most 32% | row 5.3%, top 14.0% (routed) | `flow/scripts/report_timing.tcl` |
-| row utilization at start | 53% | 52.9% planned, 53.7% placed | `scripts/check_floorplan.tcl` |
-| M6 tracks left to the top | at least one third | 35.7% in the least period | `scripts/check_floorplan.tcl` |
-| scan shift, every chain | passes | row: 3,703 and 59 flops; top: 32,053 and 547 flops | `scripts/scan_shift.sh` (`build/scan/row_s5`, `build/scan/top_s5d`) |
-| cells | about 22,000 per row, 14,000 top | 16,190 per row, 12,173 top, routed | [runs/cell_count.rst](runs/cell_count.rst) |
-| clock insertion across both levels | at most 595 ps | 435.9 ps at SS, 302.4 ps at FF | flat timing of the routed top ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
-| flop skew across both levels | at most 100 ps | 59.5 ps at SS, 69.3 ps at FF | flat timing of the routed top |
-| H-tree tap spread | at most 15 ps | 4.9 ps at SS, 3.8 ps at FF | flat timing of the routed top |
-| port registers about their mean | within 30 ps | clk 25.1 ps early, 12.9 ps late; ring_clk 16.4 and 14.0 ps (SS) | flat timing of the routed top |
-| report hop hold, SS and FF | 0 ps or better | +27.4 ps worst (`u_row0` into the top, FF) | flat timing of the routed top |
-| flat setup and hold, every mode | 0 ps or better | setup -2.1 ps at SS (`alert_ready`, missed), hold +3.8 ps (FF) | flat timing of the routed top |
+| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | release, row sign-off |
+| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | release, row sign-off |
+| alert latency, contended | no limit | 24 | release, row sign-off |
+| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | release, row sign-off |
+| coverage, lines and branches | sign-off bars | lines 100%, branches 98.6% (row run); 100% and 100% in CI | release, row sign-off; [runs/bench.rst](runs/bench.rst) |
+| mutants | sign-off bars | row 90% (control 100%), top 86.7% (control 95%) | release, both sign-off runs |
+| row power, workload at TT | no limit | 52.27 mW | release, row sign-off |
+| block power, workload at TT | no limit | 423.4 mW with the rows | release, top sign-off |
+| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +5.2 ps, hold +3.3 ps | release, row sign-off |
+| top setup and hold, every mode and corner, extracted | 0 ps or better | setup **-2.7 ps** (func, SS, missed), hold +4.3 ps | release, top sign-off |
+| IR drop per rail | 1.0% in a row, 1.5% at the top | row 0.34%; top 1.008% VDD, 1.010% VSS, rows at their own power | release, both sign-off runs |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | release, both sign-off runs |
+| slew, capacitance, clock pin slew | Liberty and sign-off limits | pass at both levels; top clock pins 25.2 ps at TT (limit 60) | release, both sign-off runs |
+| die area | row 12,240 um2, top 125,850 um2 | 12,237.6 and 125,842.4 um2 | release, both sign-off runs |
+| hold buffers | under 8% of cell area | row 5.07%, top 6.95% | release, `scripts/cell_shares.tcl` |
+| SLVT share of cells | at most 32% | row 5.28%, top 13.95% | release, `scripts/cell_shares.tcl` |
+| row utilization at start | 53% | 52.9% planned, 53.7% placed | `scripts/check_floorplan.tcl` in CI |
+| M6 tracks left to the top | at least one third | 35.7% in the least period | `scripts/check_floorplan.tcl` in CI |
+| scan shift, every chain | passes | row: 3,703 and 59 flops; top: 32,053 and 547 flops | release, `scripts/scan_shift.sh` |
+| four-state reset run | no control output unknown | passes | release, `tests/fourstate/run.sh` |
+| cells | about 22,000 per row, 14,000 top | 16,190 per row, 12,207 top, routed | release; [runs/cell_count.rst](runs/cell_count.rst) |
+| clock insertion across both levels | at most 595 ps | 438.5 ps at SS, 304.6 ps at FF | release, flat timing |
+| flop skew across both levels | at most 100 ps | 51.3 ps at SS, 64.6 ps at FF | release, flat timing |
+| H-tree tap spread | at most 15 ps | 4.6 ps at SS, 3.8 ps at FF | release, flat timing |
+| port registers about their mean | within 30 ps | clk 21.3 ps early, 10.4 ps late (SS) | release, flat timing |
+| report hop hold, SS and FF | 0 ps or better | +26.6 ps worst (`u_row0` into the top, FF) | release, flat timing |
+| flat setup and hold, every mode | 0 ps or better | setup **-2.7 ps** at SS (missed, same path as the top's), hold +4.3 ps (FF) | release, flat timing ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
 
-The flat-timing, hold-buffer, SLVT and scan figures come from the routed
-top `build/keep/top_s5d` and the routed row `build/flow/sps_row` (flow
-files of commit `a8f6165`), with the flow's SPEFs.
+"Release" is the build of [runs/release.rst](runs/release.rst): commit
+`cb1c8d8`, `make signoff FLOW_CORES=8 SIGNOFF_CORES=4` from a fresh clone.
+Flat timing reads each level's flow SPEF.
 
 ## What you need
 
@@ -88,13 +83,14 @@ coverage on the row and coverage on the top; and the row flow through
 placement with the floorplan check, `signoff --early` on the placed row,
 the placed row's views, the top's synthesis and `signoff --early` on the
 top's netlist. Trials in a fresh clone with an empty HOME took 21 minutes, and
-35 to 42 minutes while other runs loaded the machine (the last at `a8f6165`, 36 minutes).
+35 to 42 minutes while other runs loaded the machine (the last at `cb1c8d8`, 39 minutes).
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift and flat timing; each step's exit code in `build/status` (hours, outside CI) |
+| `make signoff` | both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift, the four-state run, hold-buffer and SLVT shares and flat timing; each step's exit code in `build/status` (about four hours, outside CI) |
+| `make cell-shares`, `cell-shares-bad` | hold-buffer and SLVT shares of the routed levels, and the check's bad inputs |
 | `make -f flow/flow.mk row-final`, `top-final` | a level through its clock tree, routing and GDS |
 | `make test` | checks that need no layout |
 | `make place` | both levels through placement, floorplan checks, early sign-off |
@@ -120,7 +116,7 @@ survives a fresh clone. Give `build/` a link to a folder outside the checkout fo
 | `tests/` | model tests, generated vectors (`tests/cases/`), four-state run |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS configuration and Tcl hooks per level |
-| `scripts/` | own checks (floorplan, elaboration, scan shift, flat timing) |
+| `scripts/` | own checks (floorplan, elaboration, scan shift, flat timing, cell shares) |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table, run records, pictures |
 
@@ -140,16 +136,18 @@ test, written in its commit message.
 Closed: specification and interface, reference model, full-size RTL of both
 levels, bench with eleven runs passing through `signoff`, mutants above
 their bars, the DR-15 phase lock (bench run `launch_lock`), the register
-file clock gating, the row routed to GDS with every sign-off check passing,
-the top routed to GDS over that row (every top sign-off check passing but `clocks`, and `levels`, which reads the row's stale verdict), scan shift through every
-chain of both levels, flat timing with the clock-tree, hold, hop and
-port-register targets met, hold buffers and SLVT under their limits at both
-levels, and the hand-off scripts and integration notes
-([doc/integration.rst](doc/integration.rst)).
+file clock gating, the row signed off (`SIGNOFF PASS`, also with
+`--release`), the top routed to GDS with every sign-off check but `slack`
+passing, scan shift through every chain of both levels, the four-state
+run, flat timing with the clock-tree, hold, hop and port-register targets
+met, hold buffers and SLVT under their limits at both levels, the hand-off
+views of the release databases ([runs/handoff.rst](runs/handoff.rst)) and
+the integration notes ([doc/integration.rst](doc/integration.rst)).
 
-Open: the flat setup miss of 2.1 ps on `alert_ready`, listed in
-`signoff/pending`, and the ring clock pin slew at the top (`sps_top:clocks`). The hand-off views were built only from earlier
-databases (`runs/handoff.rst`), and release 1.0 (one `make signoff` and
-`make handoff` from a clean checkout, `signoff run --release`, tag `v1.0`)
-has not been made. The specification's planned cell counts were not
-reached ([runs/cell_count.rst](runs/cell_count.rst)).
+Open: the top's setup miss of 2.7 ps and the same miss in flat timing
+(`signoff/pending`, DR-22 in [doc/design_review.rst](doc/design_review.rst)).
+The planned next step is an ECO stage on the routed top that takes out the
+hold buffers that routing made unnecessary, run with the flow's own
+routing settings; one trial with the router's defaults did not converge
+([runs/top_route.rst](runs/top_route.rst)). The specification's planned
+cell counts were not reached ([runs/cell_count.rst](runs/cell_count.rst)).
