@@ -5,3 +5,6 @@
 # The values are those of the kit's extraction rules, in ohm per square.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ECO stage on the routed database
+source flow/scripts/top_eco.tcl

@@ -91,3 +91,10 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_pre_final.tcl
+
+# ECO on the routed database (flow/scripts/top_eco.tcl, in the final
+# report's hook): Vt swaps on paths with less setup slack than this at the
+# slow corner, in ps, keeping hold through each swapped cell above its margin.
+export TOP_ECO_SETUP_MARGIN = 10
+export TOP_ECO_HOLD_MARGIN = 5
+export TOP_ECO_MAX_SWAPS = 200

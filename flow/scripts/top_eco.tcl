@@ -1,0 +1,153 @@
+# Top ECO on the routed database: faster Vt on setup-short paths
+#
+# Sourced by top_pre_final.tcl on the routed and filled database, before the
+# final report writes 6_final.odb, its netlist and the DEF that the GDS is
+# merged from. The routed design is extracted and read at both corners; then,
+# one endpoint at a time, worst first, the slowest cell of a path with less
+# than TOP_ECO_SETUP_MARGIN of setup slack at the slow corner takes its next
+# faster Vt twin (RVT to LVT, LVT to SLVT). The three flavours' LEF macros
+# have the same size, pins and obstructions and differ only in their implant
+# layers, so a swap moves no cell and no wire. A swap that leaves hold
+# through the cell below TOP_ECO_HOLD_MARGIN (or lower than it was) is taken
+# back and the cell is not tried again. Registers are not swapped, since
+# their clock pins load the tree.
+#
+# Hold repair after the clock tree works on placement estimates, and one of
+# its delay cells can cost a path more setup once routed than the routed hold
+# needs. This stage gives that back without routing again.
+
+proc top_eco_twin {master_name} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set faster [dict get {R L L SL} $flavour]
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$faster]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# Worst hold slack through a cell's outputs, at every corner
+proc top_eco_hold {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc top_eco_vt {setup_margin hold_margin max_swaps} {
+  set block [ord::get_db_block]
+  set swaps 0
+  set kept {}
+  set unfixed {}
+  set log {}
+  while {$swaps < $max_swaps} {
+    # Read the paths before any other search: a path end is not valid after
+    # the next one.
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    set work {}
+    foreach pe $ends {
+      set endpoint [get_full_name [get_property $pe endpoint]]
+      if {[dict exists $unfixed $endpoint]} {
+        continue
+      }
+      set slack [get_property $pe slack]
+      set cells {}
+      set prev ""
+      set first 1
+      foreach point [get_property $pe points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$prev ne "" && [get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+          # The first cell is the launching register.
+          if {$first} {
+            set first 0
+          } else {
+            set cell [get_cells -of_objects $pin]
+            lappend cells [list [get_full_name $cell] [expr {$arrival - $prev}] $cell]
+          }
+        }
+        set prev $arrival
+      }
+      set work [list $endpoint $slack $cells]
+      break
+    }
+    if {$work eq ""} {
+      break
+    }
+    lassign $work endpoint slack cells
+
+    # The slowest cell of the path that has a faster twin and was not tried
+    set choice ""
+    foreach entry [lsort -real -decreasing -index 1 $cells] {
+      lassign $entry name delay cell
+      if {[dict exists $kept $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set twin [top_eco_twin [[$inst getMaster] getName]]
+      if {$twin ne ""} {
+        set choice [list $name $delay $inst $twin $cell]
+        break
+      }
+    }
+    if {$choice eq ""} {
+      dict set unfixed $endpoint $slack
+      utl::warn FLW 1203 [format "Top ECO: no faster twin left on the path to %s (%.1f ps)." $endpoint $slack]
+      continue
+    }
+    lassign $choice name delay inst twin cell
+    set old [$inst getMaster]
+    set hold_before [top_eco_hold $cell]
+    $inst swapMaster $twin
+    set hold_after [top_eco_hold $cell]
+    dict set kept $name 1
+    if {$hold_after < $hold_margin && $hold_after < $hold_before} {
+      $inst swapMaster $old
+      utl::info FLW 1204 [format "Top ECO: %s kept as %s, hold through it would fall from %.1f to %.1f ps." \
+        $name [$old getName] $hold_before $hold_after]
+      continue
+    }
+    incr swaps
+    set line [format "%s %s -> %s (%.1f ps in the path), endpoint %s at %.1f ps, hold %.1f -> %.1f ps" \
+      $name [$old getName] [$twin getName] $delay $endpoint $slack $hold_before $hold_after]
+    lappend log $line
+    utl::info FLW 1201 "Top ECO: $line"
+  }
+  set setup [sta::worst_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  utl::info FLW 1202 [format "Top ECO: %d Vt swaps; worst setup %.1f ps (slow), worst hold %.1f ps (fast)." \
+    $swaps $setup $hold]
+  foreach endpoint [dict keys $unfixed] {
+    utl::warn FLW 1205 [format "Top ECO: %s left at %.1f ps." $endpoint [dict get $unfixed $endpoint]]
+  }
+  return $log
+}
+
+# Extract the routed design and read it at both corners
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(OBJECTS_DIR)/6_eco.spef
+write_spef $eco_spef
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
+utl::info FLW 1200 [format "Top ECO: before, worst setup %.1f ps (slow), worst hold %.1f ps (fast)." \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+set eco_log [top_eco_vt $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_MAX_SWAPS)]
+set eco_report [open $::env(REPORTS_DIR)/6_eco.txt w]
+puts $eco_report "# Vt swaps of the top ECO stage (flow/scripts/top_eco.tcl)"
+foreach line $eco_log {
+  puts $eco_report $line
+}
+close $eco_report
