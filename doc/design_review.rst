@@ -282,10 +282,13 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        path misses setup by 2.7 ps at SS, with 119 ps in that cell, while
        hold through it has +73.4 ps at FF.
      - moderate
-     - None in the flow yet. The fix is an ECO stage on the routed top
-       that takes out hold buffers which the routed parasitics no longer
-       need. One trial with the router's default settings did not
-       converge (``runs/top_route.rst``).
-     - Top sign-off and flat timing of the release build fail on this
-       path. Open, listed in ``signoff/pending`` under
-       ``sps_top:slack`` and ``flat_timing``.
+     - An ECO stage in the top's final report
+       (``flow/scripts/top_eco.tcl``) gives the slowest cell of each path
+       with less than 10 ps of setup slack, in the routed top's own
+       extraction, its faster Vt twin, which has the same footprint and
+       pins, so no wire changes; a swap that takes hold through the cell
+       below 5 ps is taken back. A first ECO that took the buffer out and
+       routed again did not converge (``runs/top_route.rst``).
+     - On a copy of the release top: 13 HB4xp67 hold buffers from RVT to
+       LVT; ``signoff --only slack`` setup +10.3 ps, hold +4.3 ps; flat
+       timing setup +10.3 ps, no limit missed (``runs/top_route.rst``).

@@ -238,6 +238,13 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - 171, then 163
      - one hold buffer taken out
+   * - ECO stage (Vt swaps, ``flow/scripts/top_eco.tcl``) on a copy of the ``release`` top
+     - top routed, final report with the ECO, GDS merged; ``signoff --only slack`` passes
+     - sign-off +10.3 / 0; flat +10.3
+     - sign-off +4.3; flat +4.3
+     - unchanged
+     - not rerun (no wire changed)
+     - 12,207 cells; 13 HB4xp67 from RVT to LVT
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

@@ -675,3 +675,75 @@ second, 35 minutes in. It was stopped as not converging. The call did not
 pass the flow's own routing settings (layers, via-in-pin layers, the
 router's iteration limits), which is the first thing to correct. The
 ECO is not part of the flow yet, and the miss is open.
+
+ECO stage: faster Vt on setup-short paths
+-----------------------------------------
+
+The routing ECO above was not taken further. The miss is 2.7 ps on a path
+whose largest cell is a hold buffer with 119 ps at SS, so the cheaper cure
+is a faster cell in the same place. The three Vt flavours of the kit's
+cells have LEF macros of the same size, pins and obstructions; they differ
+only in their implant layers (the kit's R, L and SL LEF files compared
+with the flavour suffix taken off). A swap between them moves no cell and
+no wire, so the routed database stays routed and only its GDS is merged
+again.
+
+``flow/scripts/top_eco.tcl`` is sourced by the final report's hook
+(``top_pre_final.tcl``) on the routed and filled top, before the report
+writes ``6_final.odb``, its netlist and the DEF that the GDS is merged
+from. It extracts the routed top with the kit's rules, reads the SPEF at
+both corners and then, worst endpoint first, gives the slowest cell of
+each path with less than 10 ps of setup slack at the slow corner
+(``TOP_ECO_SETUP_MARGIN``) its next faster twin, RVT to LVT or LVT to
+SLVT. Registers are left alone, since their clock pins load the tree. A
+swap that takes hold through the cell below 5 ps (``TOP_ECO_HOLD_MARGIN``),
+at either corner, is taken back. An endpoint with no twin left is warned
+about and left. Each swap is listed in ``reports/.../6_eco.txt``.
+
+Trial on a copy of the release top (``/var/cache`` clone of the release
+build, ``do-finish`` with the hook, then ``do-gds``)::
+
+   [INFO FLW-1200] Top ECO: before, worst setup -2.7 ps (slow), worst hold 4.3 ps (fast).
+   [INFO FLW-1201] Top ECO: hold2900 HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L (118.9 ps in the path), endpoint u_table.alert_data[10]$_SDFFE_PN0P_/D at -2.7 ps, hold 58.5 -> 61.3 ps
+   ...
+   [INFO FLW-1201] Top ECO: hold2896 HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L (110.9 ps in the path), endpoint u_table.alert_data[28]$_SDFFE_PN0P_/D at 9.5 ps, hold 56.7 -> 60.0 ps
+   [INFO FLW-1202] Top ECO: 13 Vt swaps; worst setup 10.3 ps (slow), worst hold 4.3 ps (fast).
+
+All 13 swaps are HB4xp67 hold buffers, each on a path into
+``u_table.alert_data``; the flow's extraction had given the release path
+the same -2.7 ps as sign-off. The hold figure of a swap is the worst over
+both corners at the cell's output. For some swaps it rose (58.5 to 61.3 ps
+for ``hold2900``): the fast corner's hold through ``hold2900`` fell from
+73.8 to 64.9 ps, and the figure before the swap was the slow corner's. Why
+the slow corner's hold through the LVT cell is larger than through the RVT
+cell was not looked into.
+
+Judged on that copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release top
+     - after the ECO stage
+   * - ``signoff --only slack``, setup (worst of func and shift, every corner)
+     - -2.7 ps
+     - +10.3 ps
+   * - ``signoff --only slack``, hold
+     - +4.3 ps
+     - +4.3 ps
+   * - flat timing, func setup at SS
+     - -2.7 ps
+     - +10.3 ps
+   * - flat timing, hold at FF (func, shift)
+     - +4.3, +5.2 ps
+     - +4.3, +5.2 ps
+   * - flat timing, limits missed
+     - 1
+     - 0
+
+The only item that failed in the first slack run was the stale pending
+row ``sps_top:slack`` itself ("nothing fails under the pending row");
+with the row removed the check passed 30 of 30 items. The other checks
+(DRC, LVS, power, IR and the rest) were not run on that copy; the clean
+build of the whole project judges them.
