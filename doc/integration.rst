@@ -381,6 +381,22 @@ The top's registers are clocked ``ROW_CLOCK_INSERTION`` (225 ps) after the
 taps at SS, the partition's own insertion. Measure it again if the
 partition changes.
 
+The ECO stage
+-------------
+
+The top's final report runs ``flow/scripts/top_eco.tcl`` on the routed
+database before it writes ``6_final.odb``, the netlist and the DEF. The
+stage extracts the top and, worst endpoint first, gives the slowest cell
+of each path with less than ``TOP_ECO_SETUP_MARGIN`` (10 ps) of setup
+slack at SS its faster Vt twin, keeping hold through that cell above
+``TOP_ECO_HOLD_MARGIN`` (5 ps). The twins share footprint, pins and
+obstructions, so no cell moves and no wire changes. Each swap is listed in
+``reports/asap7/sps_top/base/6_eco.txt`` and in the FLW-1201 lines of
+``6_report.log``; FLW-1205 warns of an endpoint that no swap could lift.
+After a change to the top, read those lines: many swaps, or any FLW-1205,
+mean that the cause lies upstream (placement, the tree or hold repair),
+not in the cells' flavour.
+
 What was run
 ------------
 
