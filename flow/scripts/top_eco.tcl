@@ -2,7 +2,13 @@
 #
 # Sourced by top_pre_final.tcl on the routed and filled database, before the
 # final report writes 6_final.odb, its netlist and the DEF that the GDS is
-# merged from. The routed design is extracted and read at both corners; then,
+# merged from. The search runs in a session of its own (this script again,
+# with TOP_ECO_SEARCH set): it loads 6_1_fill.odb, extracts it, reads the
+# SPEF at both corners and tries the swaps in memory, and it writes no
+# database, since extraction leaves its segments in the block and a block
+# written after it loses wires in its DEF (seen once: 9 MB less DEF, and
+# some 26,000 routing and DRC markers at sign-off). The final report's
+# session then makes the swaps that the search kept. In the search,
 # one endpoint at a time, worst first, the slowest cell of a path with less
 # than TOP_ECO_SETUP_MARGIN of setup slack at the slow corner takes its next
 # faster Vt twin (RVT to LVT, LVT to SLVT). The three flavours' LEF macros
@@ -120,7 +126,7 @@ proc top_eco_vt {setup_margin hold_margin max_swaps} {
     incr swaps
     set line [format "%s %s -> %s (%.1f ps in the path), endpoint %s at %.1f ps, hold %.1f -> %.1f ps" \
       $name [$old getName] [$twin getName] $delay $endpoint $slack $hold_before $hold_after]
-    lappend log $line
+    lappend log [list $name [$old getName] [$twin getName] $line]
     utl::info FLW 1201 "Top ECO: $line"
   }
   set setup [sta::worst_slack -max -corner slow]
@@ -133,21 +139,53 @@ proc top_eco_vt {setup_margin hold_margin max_swaps} {
   return $log
 }
 
-# Extract the routed design and read it at both corners
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(OBJECTS_DIR)/6_eco.spef
-write_spef $eco_spef
-read_spef -corner slow $eco_spef
-read_spef -corner fast $eco_spef
-utl::info FLW 1200 [format "Top ECO: before, worst setup %.1f ps (slow), worst hold %.1f ps (fast)." \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-
-set eco_log [top_eco_vt $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_MAX_SWAPS)]
-set eco_report [open $::env(REPORTS_DIR)/6_eco.txt w]
-puts $eco_report "# Vt swaps of the top ECO stage (flow/scripts/top_eco.tcl)"
-foreach line $eco_log {
-  puts $eco_report $line
+if {[info exists ::env(TOP_ECO_SEARCH)]} {
+  # Search session
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 6_1_fill.odb 6_1_fill.sdc
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set eco_spef $::env(OBJECTS_DIR)/6_eco.spef
+  write_spef $eco_spef
+  read_spef -corner slow $eco_spef
+  read_spef -corner fast $eco_spef
+  utl::info FLW 1200 [format "Top ECO: before, worst setup %.1f ps (slow), worst hold %.1f ps (fast)." \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+  set eco_log [top_eco_vt $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_MAX_SWAPS)]
+  set eco_list [open $::env(TOP_ECO_SEARCH) w]
+  foreach swap $eco_log {
+    puts $eco_list [list [lindex $swap 0] [lindex $swap 1] [lindex $swap 2]]
+  }
+  close $eco_list
+  set eco_report [open $::env(REPORTS_DIR)/6_eco.txt w]
+  puts $eco_report "# Vt swaps of the top ECO stage (flow/scripts/top_eco.tcl)"
+  foreach swap $eco_log {
+    puts $eco_report [lindex $swap 3]
+  }
+  close $eco_report
+} else {
+  # Final report's session: search, then make the swaps that it kept
+  set eco_list $::env(OBJECTS_DIR)/6_eco_swaps.txt
+  file delete -force $eco_list $::env(REPORTS_DIR)/6_eco.txt
+  exec env TOP_ECO_SEARCH=$eco_list [info nameofexecutable] -exit -no_init -no_splash \
+    -threads $::env(NUM_CORES) flow/scripts/top_eco.tcl >@ stdout 2>@ stderr
+  if {![file exists $eco_list]} {
+    utl::error FLW 1207 "Top ECO: the search wrote no list."
+  }
+  set eco_db [ord::get_db]
+  set eco_block [ord::get_db_block]
+  set eco_count 0
+  set eco_file [open $eco_list]
+  while {[gets $eco_file line] >= 0} {
+    lassign $line name old new
+    set inst [$eco_block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      utl::error FLW 1208 "Top ECO: $name is not a $old in this database."
+    }
+    $inst swapMaster [$eco_db findMaster $new]
+    incr eco_count
+  }
+  close $eco_file
+  utl::info FLW 1206 "Top ECO: $eco_count Vt swaps made in the routed database."
 }
-close $eco_report
