@@ -245,6 +245,13 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - unchanged
      - not rerun (no wire changed)
      - 12,207 cells; 13 HB4xp67 from RVT to LVT
+   * - clean ``make signoff`` at ``12e5d75`` (first with the ECO stage)
+     - both levels routed; row ``SIGNOFF PASS``; top ``SIGNOFF FAIL`` on routing, DRC, LVS
+     - top sign-off passes slack
+     - top sign-off passes slack
+     - unchanged
+     - about 26,000 markers: the DEF written after the ECO's extraction lost wires
+     - same 13 swaps
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

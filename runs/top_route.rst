@@ -747,3 +747,37 @@ row ``sps_top:slack`` itself ("nothing fails under the pending row");
 with the row removed the check passed 30 of 30 items. The other checks
 (DRC, LVS, power, IR and the rest) were not run on that copy; the clean
 build of the whole project judges them.
+
+The first clean build with the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff FLOW_CORES=8 SIGNOFF_CORES=6`` in a fresh clone of commit
+``12e5d75`` (2026-12-25, 05:51 to 08:14 UTC). The row gave ``SIGNOFF PASS``
+again (2,784 s). The top's flow made the same 13 swaps, with the same
+figures, as the trial. The top's sign-off failed on three checks that had
+passed on the release top::
+
+   FAIL  lvs          6 of 7 items passed, 250 s
+           fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 173.763 um, on M2 at 84.936 195.057 um
+   FAIL  routing      5 of 18 items passed, 2262 s
+           fail rules/Min_Area/M2: 10618 in build/signoff/top/routing/violations.txt: ...
+   FAIL  drc          2 of 9 items passed, 3333 s
+           fail rule/V1.M2.EN.2: 10372 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   SIGNOFF FAIL sps_top (not signed off): 26 passed; failed: routing, drc, lvs; ...
+
+Slack, IR, power, clocks, electrical and the rest passed in that run.
+Cause: the stage extracted the routed design in the final report's own
+session, and the report then wrote ``6_final.odb`` and the DEF from a
+block that held the extraction's segments. The database grew from 72.7 to
+81.9 MB and the DEF shrank from 39.5 to 30.2 MB; the GDS is merged from
+that DEF. The trial copy had been judged on slack and flat timing only,
+which read the netlist and parasitics, so it did not show this.
+
+The hook now starts ``top_eco.tcl`` again as a search session of its own
+(``TOP_ECO_SEARCH``): it loads ``6_1_fill.odb``, extracts it, tries the
+swaps in memory and writes the list of swaps that it kept, and no
+database. The final report's session then makes those swaps
+(``FLW-1206``) and writes its results as before. On the trial copy, the
+new ``6_final.def`` differs from the release's in 13 lines, the 13 swapped
+masters, and ``signoff --only lvs`` passes 7 of 7 items
+(``gds/wires`` among them).
