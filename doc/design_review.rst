@@ -292,3 +292,6 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
      - On a copy of the release top: 13 HB4xp67 hold buffers from RVT to
        LVT; ``signoff --only slack`` setup +10.3 ps, hold +4.3 ps; flat
        timing setup +10.3 ps, no limit missed (``runs/top_route.rst``).
+       Closed in the clean build of ``7851a01``: top ``SIGNOFF PASS``,
+       setup +10.3 ps, flat timing 0 limits missed
+       (``runs/closure.rst``).

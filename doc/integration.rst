@@ -400,7 +400,7 @@ not in the cells' flavour.
 What was run
 ------------
 
-The release build ran ``signoff`` on both levels, whole and with
+The release build (``v1.0``) ran ``signoff`` on both levels, whole and with
 ``--release``. The row gives ``SIGNOFF PASS`` in both. The top gives
 ``SIGNOFF FAIL`` in both, on setup alone (-2.7 ps at SS on one endpoint);
 its IR drop, DRC, LVS, clocks, electrical, power, bench and level checks
@@ -408,6 +408,12 @@ pass. Flat timing of both levels, the per-level timing reports, the
 standalone SDC comparison, scan shift through every chain, the four-state
 reset run and the hold-buffer and SLVT shares were run on the same
 databases (``runs/release.rst``).
+
+The later closure build (commit ``7851a01``, with the ECO stage) gives
+``SIGNOFF PASS`` at both levels, top setup +10.3 ps and hold +4.3 ps, and
+every own check passes (``runs/closure.rst``). No hand-off views were
+written from it; the views of ``v1.0`` differ from it in the 13 cells that
+the ECO stage swapped.
 
 Nothing at chip level has been run: no chip DRC or LVS with this block, no
 timing with its Liberty models in a chip, and no dynamic IR drop or
@@ -427,15 +433,7 @@ These figures are estimates:
 Open items
 ----------
 
-.. list-table:: Open items (``signoff/pending``)
-   :header-rows: 1
-
-   * - item
-     - state
-   * - Top setup
-     - -2.7 ps at SS, func, from ``u_table.waiting[0]`` into
-       ``u_table.alert_data[10]``, through a hold buffer (``hold2900``,
-       HB4xp67) that hold repair placed after the clock tree and that the
-       routed design no longer needs. Top sign-off fails on it.
-   * - Flat setup
-     - the same path, -2.7 ps at SS
+``signoff/pending`` is empty at the closure build. The released views
+(``v1.0``) still carry the top setup miss of 2.7 ps at SS, func, from
+``u_table.waiting[0]`` into ``u_table.alert_data[10]``, which the closure
+build closes; a release from the closure build has not been made.

@@ -252,6 +252,13 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - unchanged
      - about 26,000 markers: the DEF written after the ECO's extraction lost wires
      - same 13 swaps
+   * - clean ``make signoff`` at ``7851a01`` (closure build, ``runs/closure.rst``)
+     - both levels to GDS; ``SIGNOFF PASS`` at ``sps_row`` and ``sps_top``; every own step passes
+     - sign-off row +5.2, top +10.3; flat +10.3
+     - sign-off row +3.3, top +4.3; flat +4.3
+     - unchanged
+     - 0
+     - row 16,190 cells, top 12,207 cells; 13 swaps
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

@@ -43,13 +43,14 @@ fail, as well as on the design.
        setup -2.7 ps at SS (``runs/release.rst``). Since commit
        ``60516d8`` it judges worst setup, worst hold and each hop against
        0 ps and fails on a missed limit, which the release databases then
-       do on that setup path
+       do on that setup path. Closure build (``7851a01``,
+       ``runs/closure.rst``): 0 limits missed, setup +10.3 ps at SS
      - a missing row SPEF, the row's SPEF given as the top's, a top SPEF
        without the 78 ``alert_data`` nets and a relabelled SPEF each exit 1;
        the routed top of run s5d (setup -2.1 ps) fails the new limit
    * - ``scripts/cell_shares.tcl``
-     - release build: row hold buffers 5.07%, SLVT 5.28%; top 6.95% and
-       13.95%, both pass
+     - release and closure builds: row hold buffers 5.07%, SLVT 5.28%; top
+       6.95% and 13.95%, both pass
      - ``tests/shares/bad_input.sh`` on the routed row: buffers renamed as
        hold buffers (14.2%), the wrong level, a missing database and no
        level each exit 1

@@ -8,19 +8,19 @@ superspreader. It is built in ASAP7 as one top level (`sps_top`) and one
 hardened row partition (`sps_row`) placed eight times, with 112 register-file
 macros in all.
 
-The design is **not signed off**. Release 1.0 (tag `v1.0`, commit
-`cb1c8d8`) was built once from a fresh clone with `make signoff` and
-`make handoff` ([runs/release.rst](runs/release.rst)). The row gives
-`SIGNOFF PASS sps_row`, in its whole run and with `--release`. The top
-gives `SIGNOFF FAIL sps_top` on one check, `slack`: one path inside the
-table, from `u_table.waiting[0]` into `u_table.alert_data[10]`, misses
-setup by 2.7 ps at SS. Hold repair put a delay cell on that path after the
-clock tree, and the routed design no longer needs it (+73.4 ps of hold
-through it at FF). Every other check of the top passes, among them the
-clock slew that failed before. Flat timing of both routed levels meets
-every clock-tree, hold, hop and port-register target and misses setup on
-the same path. The miss is listed in `signoff/pending`, and its fix, an
-ECO stage that takes such buffers out of the routed top, is open work.
+Both levels are **signed off** in one clean build. `make signoff` from a
+fresh clone of commit `7851a01` rebuilt both levels to GDS and gave
+`SIGNOFF PASS sps_row` and `SIGNOFF PASS sps_top`, and every own check of
+that run passed: scan shift through every chain, the four-state run, the
+hold-buffer and SLVT shares, and flat timing with 0 limits missed
+([runs/closure.rst](runs/closure.rst)). `signoff/pending` is empty. The
+last top miss (-2.7 ps setup through a hold buffer that the routed design
+no longer needed) is closed by an ECO stage in the top's final report,
+which gives 13 such buffers their LVT twin without touching the routing
+([runs/top_route.rst](runs/top_route.rst)). Release 1.0 (tag `v1.0`,
+commit `cb1c8d8`, [runs/release.rst](runs/release.rst)) predates that
+stage and its top fails on that path; no release has been made from the
+closure build yet.
 
 ![Routed top level: eight row partitions around the spine](runs/sps_top_route.png)
 
@@ -28,37 +28,37 @@ ECO stage that takes such buffers out of the routed top, is open work.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | release, row sign-off |
-| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | release, row sign-off |
-| alert latency, contended | no limit | 24 | release, row sign-off |
-| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | release, row sign-off |
-| coverage, lines and branches | sign-off bars | lines 100%, branches 98.6% (row run); 100% and 100% in CI | release, row sign-off; [runs/bench.rst](runs/bench.rst) |
-| mutants | sign-off bars | row 90% (control 100%), top 86.7% (control 95%) | release, both sign-off runs |
-| row power, workload at TT | no limit | 52.27 mW | release, row sign-off |
-| block power, workload at TT | no limit | 423.4 mW with the rows | release, top sign-off |
-| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +5.2 ps, hold +3.3 ps | release, row sign-off |
-| top setup and hold, every mode and corner, extracted | 0 ps or better | setup **-2.7 ps** (func, SS, missed), hold +4.3 ps | release, top sign-off |
-| IR drop per rail | 1.0% in a row, 1.5% at the top | row 0.34%; top 1.008% VDD, 1.010% VSS, rows at their own power | release, both sign-off runs |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | release, both sign-off runs |
-| slew, capacitance, clock pin slew | Liberty and sign-off limits | pass at both levels; top clock pins 25.2 ps at TT (limit 60) | release, both sign-off runs |
-| die area | row 12,240 um2, top 125,850 um2 | 12,237.6 and 125,842.4 um2 | release, both sign-off runs |
-| hold buffers | under 8% of cell area | row 5.07%, top 6.95% | release, `scripts/cell_shares.tcl` |
-| SLVT share of cells | at most 32% | row 5.28%, top 13.95% | release, `scripts/cell_shares.tcl` |
+| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | closure, row sign-off |
+| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | closure, row sign-off |
+| alert latency, contended | no limit | 24 | closure, row sign-off |
+| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | closure, row sign-off |
+| coverage, lines and branches | sign-off bars | lines 100%, branches 98.6% (row run); 100% and 100% in CI | closure, row sign-off; [runs/bench.rst](runs/bench.rst) |
+| mutants | sign-off bars | row 90% (control 100%), top 86.7% (control 95%) | closure, both sign-off runs |
+| row power, workload at TT | no limit | 52.27 mW | closure, row sign-off |
+| block power, workload at TT | no limit | 423.4 mW with the rows | closure, top sign-off |
+| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +5.2 ps, hold +3.3 ps | closure, row sign-off |
+| top setup and hold, every mode and corner, extracted | 0 ps or better | setup +10.3 ps (func, SS), hold +4.3 ps (FF) | closure, top sign-off |
+| IR drop per rail | 1.0% in a row, 1.5% at the top | row 0.34%; top 1.008% VDD, 1.010% VSS, rows at their own power | closure, both sign-off runs |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | closure, both sign-off runs |
+| slew, capacitance, clock pin slew | Liberty and sign-off limits | pass at both levels; top clock pins 25.2 ps at TT (limit 60) | closure, both sign-off runs |
+| die area | row 12,240 um2, top 125,850 um2 | 12,237.6 and 125,842.4 um2 | closure, both sign-off runs |
+| hold buffers | under 8% of cell area | row 5.07%, top 6.95% | closure, `scripts/cell_shares.tcl` |
+| SLVT share of cells | at most 32% | row 5.28%, top 13.95% | closure, `scripts/cell_shares.tcl` |
 | row utilization at start | 53% | 52.9% planned, 53.7% placed | `scripts/check_floorplan.tcl` in CI |
 | M6 tracks left to the top | at least one third | 35.7% in the least period | `scripts/check_floorplan.tcl` in CI |
-| scan shift, every chain | passes | row: 3,703 and 59 flops; top: 32,053 and 547 flops | release, `scripts/scan_shift.sh` |
-| four-state reset run | no control output unknown | passes | release, `tests/fourstate/run.sh` |
-| cells | about 22,000 per row, 14,000 top | 16,190 per row, 12,207 top, routed | release; [runs/cell_count.rst](runs/cell_count.rst) |
-| clock insertion across both levels | at most 595 ps | 438.5 ps at SS, 304.6 ps at FF | release, flat timing |
-| flop skew across both levels | at most 100 ps | 51.3 ps at SS, 64.6 ps at FF | release, flat timing |
-| H-tree tap spread | at most 15 ps | 4.6 ps at SS, 3.8 ps at FF | release, flat timing |
-| port registers about their mean | within 30 ps | clk 21.3 ps early, 10.4 ps late (SS) | release, flat timing |
-| report hop hold, SS and FF | 0 ps or better | +26.6 ps worst (`u_row0` into the top, FF) | release, flat timing |
-| flat setup and hold, every mode | 0 ps or better | setup **-2.7 ps** at SS (missed, same path as the top's), hold +4.3 ps (FF) | release, flat timing ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
+| scan shift, every chain | passes | row: 3,703 and 59 flops; top: 32,053 and 547 flops | closure, `scripts/scan_shift.sh` |
+| four-state reset run | no control output unknown | passes | closure, `tests/fourstate/run.sh` |
+| cells | about 22,000 per row, 14,000 top | 16,190 per row, 12,207 top, routed | closure; [runs/cell_count.rst](runs/cell_count.rst) |
+| clock insertion across both levels | at most 595 ps | 438.5 ps at SS, 304.6 ps at FF | closure, flat timing |
+| flop skew across both levels | at most 100 ps | 51.3 ps at SS, 64.6 ps at FF | closure, flat timing |
+| H-tree tap spread | at most 15 ps | 4.6 ps at SS, 3.8 ps at FF | closure, flat timing |
+| port registers about their mean | within 30 ps | clk 21.3 ps early, 10.4 ps late (SS) | closure, flat timing |
+| report hop hold, SS and FF | 0 ps or better | +26.6 ps worst (`u_row0` into the top, FF) | closure, flat timing |
+| flat setup and hold, every mode | 0 ps or better | setup +10.3 ps at SS, hold +4.3 ps (FF); 0 limits missed | closure, flat timing ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
 
-"Release" is the build of [runs/release.rst](runs/release.rst): commit
-`cb1c8d8`, `make signoff FLOW_CORES=8 SIGNOFF_CORES=4` from a fresh clone.
-Flat timing reads each level's flow SPEF.
+"Closure" is the build of [runs/closure.rst](runs/closure.rst): commit
+`7851a01`, `make signoff FLOW_CORES=8 SIGNOFF_CORES=6` from a fresh clone
+with an empty build folder. Flat timing reads each level's flow SPEF.
 
 ## What you need
 
@@ -136,18 +136,18 @@ test, written in its commit message.
 Closed: specification and interface, reference model, full-size RTL of both
 levels, bench with eleven runs passing through `signoff`, mutants above
 their bars, the DR-15 phase lock (bench run `launch_lock`), the register
-file clock gating, the row signed off (`SIGNOFF PASS`, also with
-`--release`), the top routed to GDS with every sign-off check but `slack`
-passing, scan shift through every chain of both levels, the four-state
-run, flat timing with the clock-tree, hold, hop and port-register targets
-met, hold buffers and SLVT under their limits at both levels, the hand-off
-views of the release databases ([runs/handoff.rst](runs/handoff.rst)) and
-the integration notes ([doc/integration.rst](doc/integration.rst)).
+file clock gating, both levels signed off in one clean `make signoff`
+(`SIGNOFF PASS sps_row` and `SIGNOFF PASS sps_top`,
+[runs/closure.rst](runs/closure.rst)), the top's last setup miss (DR-22)
+by the ECO stage, scan shift through every chain of both levels, the
+four-state run, flat timing with every limit met, hold buffers and SLVT
+under their limits at both levels, the hand-off views of release 1.0
+([runs/handoff.rst](runs/handoff.rst)) and the integration notes
+([doc/integration.rst](doc/integration.rst)).
 
-Open: the top's setup miss of 2.7 ps and the same miss in flat timing
-(`signoff/pending`, DR-22 in [doc/design_review.rst](doc/design_review.rst)).
-The planned next step is an ECO stage on the routed top that takes out the
-hold buffers that routing made unnecessary, run with the flow's own
-routing settings; one trial with the router's defaults did not converge
-([runs/top_route.rst](runs/top_route.rst)). The specification's planned
-cell counts were not reached ([runs/cell_count.rst](runs/cell_count.rst)).
+Open: no `--release` runs, hand-off views or tag have been made from the
+closure build; the released views (`v1.0`) carry the top's 2.7 ps setup
+miss. `runs/signoff.csv` still holds the top setup figure of an older run
+(0.43 ps; the closure build's `record` check passed within its 2%). The
+specification's planned cell counts were not reached
+([runs/cell_count.rst](runs/cell_count.rst)).
