@@ -1,26 +1,4 @@
 # Top ECO on the routed database: faster Vt on setup-short paths
-#
-# Sourced by top_pre_final.tcl on the routed and filled database, before the
-# final report writes 6_final.odb, its netlist and the DEF that the GDS is
-# merged from. The search runs in a session of its own (this script again,
-# with TOP_ECO_SEARCH set): it loads 6_1_fill.odb, extracts it, reads the
-# SPEF at both corners and tries the swaps in memory, and it writes no
-# database, since extraction leaves its segments in the block and a block
-# written after it loses wires in its DEF (seen once: 9 MB less DEF, and
-# some 26,000 routing and DRC markers at sign-off). The final report's
-# session then makes the swaps that the search kept. In the search,
-# one endpoint at a time, worst first, the slowest cell of a path with less
-# than TOP_ECO_SETUP_MARGIN of setup slack at the slow corner takes its next
-# faster Vt twin (RVT to LVT, LVT to SLVT). The three flavours' LEF macros
-# have the same size, pins and obstructions and differ only in their implant
-# layers, so a swap moves no cell and no wire. A swap that leaves hold
-# through the cell below TOP_ECO_HOLD_MARGIN (or lower than it was) is taken
-# back and the cell is not tried again. Registers are not swapped, since
-# their clock pins load the tree.
-#
-# Hold repair after the clock tree works on placement estimates, and one of
-# its delay cells can cost a path more setup once routed than the routed hold
-# needs. This stage gives that back without routing again.
 
 proc top_eco_twin {master_name} {
   if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} {
@@ -35,12 +13,20 @@ proc top_eco_twin {master_name} {
 }
 
 # Worst hold slack through a cell's outputs, at every corner
+# This is the slack of whole paths, as sign-off reports it. A pin's own
+# slack_min leaves out the clock reconvergence credit (15.3 ps on hold2900
+# at FF) and can pick another launch path after a swap, so it rose on some
+# swaps to a faster cell while the worst path through the cell fell.
 proc top_eco_hold {cell} {
   set worst 1e30
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
+    foreach corner {slow fast} {
+      foreach pe [find_timing_paths -path_delay min -corner $corner -through $pin] {
+        set slack [get_property $pe slack]
+        if {$slack < $worst} {
+          set worst $slack
+        }
+      }
     }
   }
   return $worst
@@ -141,6 +127,9 @@ proc top_eco_vt {setup_margin hold_margin max_swaps} {
 
 if {[info exists ::env(TOP_ECO_SEARCH)]} {
   # Search session
+  # Extraction runs in this session alone and nothing is written from it:
+  # its segments stay in the block, and a block written after them lost
+  # wires in its DEF (9 MB less, some 26,000 routing and DRC markers).
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 6_1_fill.odb 6_1_fill.sdc
   set_propagated_clock [all_clocks]
@@ -165,7 +154,8 @@ if {[info exists ::env(TOP_ECO_SEARCH)]} {
   }
   close $eco_report
 } else {
-  # Final report's session: search, then make the swaps that it kept
+  # Final report's session: search in a session of its own, then make the
+  # swaps that it kept here, where the database is written
   set eco_list $::env(OBJECTS_DIR)/6_eco_swaps.txt
   file delete -force $eco_list $::env(REPORTS_DIR)/6_eco.txt
   exec env TOP_ECO_SEARCH=$eco_list [info nameofexecutable] -exit -no_init -no_splash \
