@@ -220,7 +220,8 @@ A report from a new op is a *first* report; any other is a *repeat*. The
 row queues reports in a 16-entry FIFO:
 
 * A first report enters the FIFO if it has room. Otherwise it is dropped
-  and the row's drop counter is incremented.
+  and the row's drop counter (``DROPPED``) is incremented, as described in
+  `Status counters`_.
 * A repeat enters only an empty FIFO. Otherwise it is discarded without
   being counted, because a later hit will send it again.
 
@@ -289,10 +290,11 @@ A report that matches no entry takes a new entry, chosen in this order:
 3. else the open entry that was least recently matched or allocated.
 
 Marked and carried entries are never replaced. When every entry is marked
-or carried the report is dropped and the table's drop counter is
-incremented. Each replacement of a taken or open entry increments the
-replacement counter. A newly allocated entry holds the reporting row alone
-and is marked at once if the agreement count is 1 or less.
+or carried the report is dropped and the table's drop counter (``TDROP``)
+is incremented, as described in `Status counters`_. Each replacement of a
+taken or open entry increments the replacement counter. A newly allocated
+entry holds the reporting row alone and is marked at once if the agreement
+count is 1 or less.
 
 Each entry alerts once while it holds its key. A key whose taken entry is
 replaced can take a new entry and alert again in the same epoch.
@@ -533,6 +535,17 @@ register starts a four-phase handshake in the other direction. The core
 copies its counters into a snapshot register when the request rises and
 holds it until the next request. Snapshot reads return zero until the
 acknowledge has been seen in the ring domain.
+
+Status counters
+---------------
+
+In release 1.0.1 every status counter wraps. The two drop counters, the
+row's ``DROPPED`` and the table's ``TDROP``, are 16 bits and wrap like the
+others. In release 1.1, made by a functional ECO, each drop counter holds
+at 0xFFFF once it reaches that value, until ``rst_n`` clears it, so a wrap
+can no longer hide a loss. A read of 0xFFFF then means 65,535 or more
+drops. Every other counter wraps in both releases. The addresses and
+widths are in ``interface.rst``.
 
 Configuration ring
 ------------------

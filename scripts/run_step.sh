@@ -10,7 +10,7 @@ mkdir -p "$status_dir"
 if [[ ${1:-} == --summary ]]; then
   failed=0
   steps=0
-  for expected in row_signoff row_scan_shift row_cell_shares fourstate top_signoff top_scan_shift top_cell_shares flat_timing; do
+  for expected in ${STEPS:-row_signoff row_scan_shift row_cell_shares fourstate top_signoff top_scan_shift top_cell_shares flat_timing}; do
     file=$status_dir/$expected
     steps=$((steps + 1))
     if [[ ! -s $file ]]; then
