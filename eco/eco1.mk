@@ -86,3 +86,20 @@ equiv-bdd-bad:
 	@yosys-abc -c "read_blif tests/cases/equiv_bdd_bad.blif; strash; write_aiger $(BUILD)/equiv_bdd_bad/abc.aig" >/dev/null
 	@if scripts/equiv_bdd.sh $(BUILD)/equiv_bdd_bad; then echo "equiv-bdd-bad: FAIL the check passed a miter that differs"; exit 1; \
 	else echo "equiv-bdd-bad: the check failed the miter that differs, as it must"; fi
+
+# The saturation run on release 1.0.1's RTL, which must fail there
+eco1-bench-base: eco1-base-tree
+	@if $(SIGNOFF) run signoff/sps_row_eco1.toml --only design,bench -D tree=$(ECO1)/base -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/bench_eco1_base; then \
+	  echo "eco1-bench-base: FAIL the bench passed on release 1.0.1's wrapping counters"; exit 1; \
+	fi; \
+	if grep -q "BENCH FAIL" $(BUILD)/signoff/bench_eco1_base/bench/run.test=drop_saturate.log; then \
+	  echo "eco1-bench-base: drop_saturate fails on release 1.0.1's RTL, as it must:"; \
+	  grep -m1 "BENCH FAIL" $(BUILD)/signoff/bench_eco1_base/bench/run.test=drop_saturate.log; \
+	else \
+	  echo "eco1-bench-base: FAIL the bench failed, but not in drop_saturate"; exit 1; \
+	fi
+
+# Hand-written mutants of the changed lines, each against drop_saturate
+eco1-mutants:
+	eco/eco1/mutants.sh $(ECO1)/mutants

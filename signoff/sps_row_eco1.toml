@@ -1,10 +1,14 @@
 # Dunedin-SPS row partition, release 1.1 (saturating drop counter)
 include = ["signoff/sps_row.limits.toml", "signoff/sps_row.common.toml"]
 name = "sps_row-eco1"
-design = "build/eco1/tree/designs/sps_row.json"
+design = "$tree/designs/sps_row.json"
 
 # Equivalence with a fresh synthesis needs longer on the row's hash logic
 patience = 3
+
+# The patched sources; eco1-bench-base points it at release 1.0.1's RTL
+[vars]
+tree = "build/eco1/tree"
 
 # The synthesis of the patched RTL is the reference for equivalence
 [files]
