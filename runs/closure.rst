@@ -9,8 +9,9 @@ folder::
 It ran on 2026-12-25 from 08:23:58 to 10:49:08 UTC (8,710 s) and exited 0:
 every step passed. This is the first build in which both levels give
 ``SIGNOFF PASS`` and every own check passes. ``signoff/pending`` is empty
-at this commit. No ``--release`` runs, hand-off views or tag were made from
-this build; release 1.0 (``runs/release.rst``) stays the released build.
+at this commit. No ``--release`` runs or hand-off views were made from
+this build. Release 1.0.1 (commit ``2d6fced``, ``runs/release.rst``) was
+built afresh after it and gave the same DEF files and netlists.
 
 The commit differs from release 1.0 (``cb1c8d8``) in the top's ECO stage
 (``flow/scripts/top_eco.tcl``, sourced by ``top_pre_final.tcl``, settings

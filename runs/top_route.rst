@@ -711,12 +711,9 @@ build, ``do-finish`` with the hook, then ``do-gds``)::
 
 All 13 swaps are HB4xp67 hold buffers, each on a path into
 ``u_table.alert_data``; the flow's extraction had given the release path
-the same -2.7 ps as sign-off. The hold figure of a swap is the worst over
-both corners at the cell's output. For some swaps it rose (58.5 to 61.3 ps
-for ``hold2900``): the fast corner's hold through ``hold2900`` fell from
-73.8 to 64.9 ps, and the figure before the swap was the slow corner's. Why
-the slow corner's hold through the LVT cell is larger than through the RVT
-cell was not looked into.
+the same -2.7 ps as sign-off. The hold figure of a swap rose for some
+swaps (58.5 to 61.3 ps for ``hold2900``); the next section gives the
+cause, which is not the one first given here.
 
 Judged on that copy:
 
@@ -781,3 +778,57 @@ database. The final report's session then makes those swaps
 new ``6_final.def`` differs from the release's in 13 lines, the 13 swapped
 masters, and ``signoff --only lvs`` passes 7 of 7 items
 (``gds/wires`` among them).
+
+What the hold guard read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The guard took the output pin's ``slack_min`` before and after each swap.
+A faster cell must leave a path less hold slack, yet that figure rose on
+six of the 13 swaps. A probe session on the closure build's routed top
+(``6_1_fill.odb`` with the stage's own extraction) read both the pin's
+figure and the worst hold path through the pin at each corner, before and
+after giving the cell its LVT twin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - pin ``slack_min``, RVT to LVT
+     - worst path at FF, RVT to LVT
+     - worst path at SS, RVT to LVT
+   * - ``hold2900``
+     - 58.5 to 61.3 ps
+     - 73.8 to 64.9 ps
+     - 183.3 to 159.8 ps
+   * - ``hold2932``
+     - 56.2 to 54.4 ps
+     - 63.0 to 54.4 ps
+     - 162.8 to 142.2 ps
+   * - ``hold2918``
+     - 65.9 to 57.6 ps
+     - 81.2 to 73.0 ps
+     - 198.2 to 171.5 ps
+   * - ``hold2988``
+     - 60.6 to 54.2 ps
+     - 75.9 to 69.5 ps
+     - 181.5 to 161.6 ps
+
+Each path has one endpoint, and every path figure falls with the swap. The
+pin's figure is the slack at the graph vertex, which leaves out clock
+reconvergence pessimism removal: the FF path through ``hold2900`` gets
+15.3 ps of it (its report lists ``clock reconvergence pessimism -15.3``),
+and 73.8 - 15.3 = 58.5 ps is the pin's figure before the swap. After the
+swap the vertex took its worst slack from another launch path, so the
+figure no longer followed the path through the cell. Neither a stale
+timing update nor another corner was the cause: the slow corner's paths
+have more than 140 ps, and swapping back gave the first figures again.
+
+The guard now takes the worst hold slack of whole paths through the cell,
+``find_timing_paths -path_delay min -through`` its output, at SS and at
+FF, as sign-off reports them (commit ``2d6fced``). On the closure build's
+top the search keeps the same 13 swaps, and every one now lowers hold
+(``hold2900`` 73.8 to 64.9 ps, the lowest after a swap 54.4 ps). Run
+again with ``TOP_ECO_HOLD_MARGIN`` at 70 ps, the guard takes back 12 of
+them (FLW-1204) and swaps the next slowest cell of those paths instead,
+which shows that it acts on the figure it reads. The release 1.0.1 build
+(``runs/release.rst``) made the same 13 swaps with the new guard.
