@@ -15,7 +15,7 @@ ECO1_STAMP = cat $(1) | sha256sum | cut -c1-64
 ECO1_FRESH = [ -s $(2) ] && [ "$$(cat $(1) 2>/dev/null)" = "$$($(call ECO1_STAMP,$(3)))" ]
 
 .PHONY: eco1-tree eco1-base-tree eco1-synth eco1-row eco1-row-views eco1-top eco1 eco1-model-test \
-        eco1-bench eco1-bench-base eco1-mutants equiv-bdd-bad
+        eco1-bench eco1-bench-base eco1-mutants equiv-bdd-bad handoff
 
 # Patched copies of the sources
 eco1-tree:
@@ -79,6 +79,13 @@ eco1-top: top-final eco1-row-views
 	fi
 
 eco1: eco1-tree eco1-synth eco1-top
+
+# Release 1.1 hand-off from the ECO databases and their sign-off runs
+# The clock tree is release 1.0.1's, so the H-tree summary comes from its log.
+handoff: eco1-top
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff \
+	  HANDOFF_ROW_RESULTS=$(ECO1_ROW) HANDOFF_TOP_RESULTS=$(ECO1_TOP) \
+	  HANDOFF_ROW_RUN=$(BUILD)/signoff/row_eco1 HANDOFF_TOP_RUN=$(BUILD)/signoff/top_eco1
 
 # The BDD check of an equivalence miter, on a miter that must fail it
 equiv-bdd-bad:
