@@ -10,11 +10,12 @@ its signal pins on the west and south edges. This guide gives what you need
 for that and names the run behind every figure. Port behaviour and the ring
 registers are in ``interface.rst``.
 
-Every figure in this guide comes from release 1.0 (tag ``v1.0``, commit
-``cb1c8d8``): ``make signoff`` and then ``make handoff`` in a fresh clone of
-that commit (``runs/release.rst``, ``runs/handoff.rst``). The row is
-signed off. The top is not: its sign-off fails setup by 2.7 ps on one path
-inside the block (see the open items at the end).
+Every figure in this guide comes from release 1.0.1 (commit ``2d6fced``):
+``make signoff``, ``make handoff`` (at that commit; now
+``make handoff-1.0.1``) and ``signoff run --release`` on the row, in one
+fresh clone of that commit (``runs/release.rst``, ``runs/handoff.rst``).
+Both levels gave ``SIGNOFF PASS``. No ``--release`` run of the top has
+ended yet.
 
 Outline and pins
 ----------------
@@ -285,8 +286,12 @@ and ``chain_1.txt``.
 Views
 -----
 
-``make handoff`` brings both levels to their final databases through the
-flow and then writes the views. ``make handoff-views`` writes them from the
+``make handoff`` writes release 1.1's views from the ECO databases in
+``build/eco1/flow``, with the IR reports of the ECO sign-off runs
+(``build/signoff/row_eco1`` and ``build/signoff/top_eco1``), into
+``build/handoff``. ``make handoff-1.0.1`` brings both levels to release
+1.0.1's final databases through the flow and writes their views into
+``build/handoff-1.0.1``. ``make handoff-views`` writes them from the
 databases as they are. It stops before writing anything if a database, the
 H-tree log or a sign-off run is missing. The IR reports are taken from the
 sign-off runs named by ``HANDOFF_ROW_RUN`` and ``HANDOFF_TOP_RUN`` (by
@@ -385,35 +390,71 @@ The ECO stage
 -------------
 
 The top's final report runs ``flow/scripts/top_eco.tcl`` on the routed
-database before it writes ``6_final.odb``, the netlist and the DEF. The
-stage extracts the top and, worst endpoint first, gives the slowest cell
-of each path with less than ``TOP_ECO_SETUP_MARGIN`` (10 ps) of setup
-slack at SS its faster Vt twin, keeping hold through that cell above
-``TOP_ECO_HOLD_MARGIN`` (5 ps). The twins share footprint, pins and
-obstructions, so no cell moves and no wire changes. Each swap is listed in
-``reports/asap7/sps_top/base/6_eco.txt`` and in the FLW-1201 lines of
-``6_report.log``; FLW-1205 warns of an endpoint that no swap could lift.
-After a change to the top, read those lines: many swaps, or any FLW-1205,
-mean that the cause lies upstream (placement, the tree or hold repair),
-not in the cells' flavour.
+database before it writes ``6_final.odb``, the netlist and the DEF. Hold
+repair after the clock tree works on placement estimates, and one of its
+delay cells can cost a path more setup once routed than the routed hold
+needs. The stage gives that back without routing again. Worst endpoint
+first, it gives the slowest cell of each path with less than
+``TOP_ECO_SETUP_MARGIN`` (10 ps) of setup slack at SS its next faster Vt
+twin (RVT to LVT, LVT to SLVT). The kit's three flavours of a cell have
+LEF macros of the same size, pins and obstructions and differ only in
+their implant layers, so a swap moves no cell and no wire, and only the
+GDS is merged again. Registers are left alone, since their clock pins load
+the tree.
+
+A swap is taken back if the worst hold path through the cell, at SS or
+FF, falls below ``TOP_ECO_HOLD_MARGIN`` (5 ps). The guard reads whole
+paths, as sign-off does. A pin's own hold slack leaves out the clock
+reconvergence credit and is not a path's slack (``runs/top_route.rst``).
+
+The search runs in an OpenROAD session of its own, which extracts the
+routed top and writes only the list of swaps. The final report's session
+then makes the swaps. Keep it that way, because a block written after an
+extraction in the same session lost wires in its DEF (9 MB less, and some
+26,000 routing and DRC markers at sign-off).
+
+Each swap is listed in ``reports/asap7/sps_top/base/6_eco.txt`` and in
+the FLW-1201 lines of ``6_report.log``; FLW-1205 warns of an endpoint
+that no swap could lift. After a change to the top, read those lines:
+many swaps, or any FLW-1205, mean that the cause lies upstream
+(placement, the tree or hold repair), not in the cells' flavour.
+
+Functional changes after release
+--------------------------------
+
+Release 1.1 (saturating drop counters) is made on release 1.0.1's routed
+databases by ``eco/run.sh``, and ``runs/eco1.rst`` records it. The block
+has no spare cells, so the change is an all-layer ECO with the placement
+frozen: seven new cells go into fill gaps beside each counter, and no
+other cell moves. Only the nets that the change touches are routed again,
+from M2 up, with every other wire held where it was. The base layers and
+every metal mask that those nets use therefore change.
+
+A later change that must keep the base layers (metal-only) needs spare
+cells in the base: a few NAND, NOR, AOI and inverter cells and some flops
+near each block of logic, placed after global placement with their
+inputs tied, and marked ``dont_touch`` so that repair leaves them. Leave
+spare flops free of ``dont_touch``, because the tree builder stops on
+one. The change then reconnects spares, and ``eco/run.sh`` can route the
+touched nets as it does now. Release 1.0.1 has none, so its next change
+after release 1.1 is all-layer too.
 
 What was run
 ------------
 
-The release build (``v1.0``) ran ``signoff`` on both levels, whole and with
-``--release``. The row gives ``SIGNOFF PASS`` in both. The top gives
-``SIGNOFF FAIL`` in both, on setup alone (-2.7 ps at SS on one endpoint);
-its IR drop, DRC, LVS, clocks, electrical, power, bench and level checks
-pass. Flat timing of both levels, the per-level timing reports, the
-standalone SDC comparison, scan shift through every chain, the four-state
-reset run and the hold-buffer and SLVT shares were run on the same
-databases (``runs/release.rst``).
+The release 1.0.1 build ran ``signoff`` on both levels, and on the row
+with ``--release``, with the locked limits beside the clone so that
+``lock`` was judged. Every run gives ``SIGNOFF PASS``: top setup +10.3 ps
+at SS and hold +4.3 ps at FF, row setup +5.2 ps and hold +3.3 ps. No
+``--release`` run of the top has ended yet. Flat timing
+of both levels, the per-level timing reports, the standalone SDC
+comparison, scan shift through every chain, the four-state reset run and
+the hold-buffer and SLVT shares were run on the same databases
+(``runs/release.rst``).
 
-The later closure build (commit ``7851a01``, with the ECO stage) gives
-``SIGNOFF PASS`` at both levels, top setup +10.3 ps and hold +4.3 ps, and
-every own check passes (``runs/closure.rst``). No hand-off views were
-written from it; the views of ``v1.0`` differ from it in the 13 cells that
-the ECO stage swapped.
+Release 1.0 (commit ``cb1c8d8``) predates the ECO stage. Its top fails
+sign-off by 2.7 ps of setup on one path, and its views differ from
+release 1.0.1's in the masters of the 13 cells that the stage swaps.
 
 Nothing at chip level has been run: no chip DRC or LVS with this block, no
 timing with its Liberty models in a chip, and no dynamic IR drop or
@@ -433,7 +474,8 @@ These figures are estimates:
 Open items
 ----------
 
-``signoff/pending`` is empty at the closure build. The released views
-(``v1.0``) still carry the top setup miss of 2.7 ps at SS, func, from
-``u_table.waiting[0]`` into ``u_table.alert_data[10]``, which the closure
-build closes; a release from the closure build has not been made.
+Release 1.0.1 still lacks a ``signoff run --release`` verdict of the top
+(``runs/release.rst``), and ``runs/signoff.csv`` holds the top's figures
+of an older run. Release 1.1, in which the two drop counters hold at
+0xFFFF, is made as a functional ECO on these databases and is not signed
+off (``runs/eco1.rst``).

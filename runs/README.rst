@@ -259,6 +259,48 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - unchanged
      - 0
      - row 16,190 cells, top 12,207 cells; 13 swaps
+   * - release 1.0.1, first build: clean ``make signoff`` at ``2d6fced``, locked limits beside (``runs/release.rst``)
+     - both levels to GDS; ``SIGNOFF PASS`` at both levels; row also with ``--release``; every own step passes; hand-off written; top ``--release`` cut off by a machine stop
+     - sign-off row +5.2, top +10.3; flat +10.3
+     - sign-off row +3.3, top +4.3; flat +4.3
+     - unchanged
+     - 0
+     - as the closure build; same 13 swaps, guard on whole paths
+   * - release 1.0.1, second build: the same commit in a fresh clone, steps of ``make signoff`` (``runs/release.rst``)
+     - both levels to GDS; row ``SIGNOFF PASS``, also with ``--release``; row own steps pass; top sign-off and top ``--release`` not ended when the work stopped
+     - sign-off row +5.2, top +10.3; flat +10.3
+     - sign-off row +3.3, top +4.3; flat +4.3
+     - unchanged
+     - 0
+     - row database byte for byte release 1.0's; same 13 swaps
+   * - ECO 1 trial on the closure build's row (``runs/eco1.rst``), stock detailed route
+     - stopped in detailed route, not converging
+     - not reached
+     - not reached
+     - 
+     - 218 after the first pass, over the whole die
+     - 7 cells added
+   * - ECO 1 trial on the closure build's row, other wires held, corner markers blocked
+     - routed in two rounds; ``frozen``, ``routing``, ``lvs``, ``slack`` pass; ``equiv`` leaves 8 hash registers undecided
+     - sign-off +4.9
+     - sign-off +2.3
+     - 
+     - 0 after the second round (5 corner spacing markers after the first)
+     - 7 cells added, 24 nets rerouted, none moved
+   * - ECO 1 trial on the closure build's top, with the changed row's views
+     - routed in two rounds; ``frozen``, ``equiv``, ``slack`` pass
+     - sign-off +10.3
+     - sign-off +4.3
+     - 
+     - 0 markers on the touched nets after the second round
+     - 7 cells added, no Vt swap needed
+   * - ECO 1, clean ``make signoff`` at ``3525729`` (``runs/eco1.rst``)
+     - release 1.0.1 rebuilt, ECO at both levels; row ``SIGNOFF FAIL`` on ``record`` alone (no figures for the ECO yet), ``equiv`` open (tool); row own steps pass; top sign-off stopped
+     - sign-off row +4.9; top flow +10.3
+     - sign-off row +2.3; top flow +4.3
+     - 
+     - row 0 (router and DRC)
+     - row 17,143 placed cells (+7); top +7
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

@@ -1,26 +1,24 @@
 Hand-off views
 ==============
 
-The views of release 1.0 were written by ``make handoff`` in the release
-clone of commit ``cb1c8d8``, right after ``make signoff``
-(``runs/release.rst``). Both levels were up to date by their stage stamps,
-so the hand-off read the databases that the release sign-off runs judged,
-and the IR reports come from those runs (``build/signoff/row`` and
-``build/signoff/top``). It ran at the default 4 jobs while the top's
-``--release`` run shared the machine::
+The views of release 1.0.1 were written by ``make handoff FLOW_CORES=4``
+in the release clone of commit ``2d6fced``, right after ``make signoff``
+(``runs/release.rst``), from 17:22 to 17:31 UTC. Both levels were up to
+date by their stage stamps, so the hand-off read the databases that the
+release sign-off runs judged, and the IR reports come from those runs
+(``build/signoff/row`` and ``build/signoff/top``). The top's ``--release``
+and ``--record`` runs shared the machine::
 
    handoff: check_views: sps_row: abstract, 3 models, parasitics and netlists agree with 268 pins; clock-to-output slow 291.3 ps, typ 219.4 ps, fast 178.2 ps
    handoff: check_views: sps_top: abstract, 3 models, parasitics and netlists agree with 318 pins; clock-to-output slow 613.4 ps, typ 449.8 ps, fast 355.8 ps
    handoff: sdc_check_sps_row_func: 37 slacks agree with build/handoff/sps_row/timing/func_SS.rpt within 0.25 ps
-   handoff: sdc_check_sps_top_func: setup worst slack -2.7 ps
+   handoff: sdc_check_sps_top_func: setup worst slack 10.3 ps
    handoff: sdc_check_sps_top_func: 44 slacks agree with build/handoff/sps_top/timing/func_SS.rpt within 0.25 ps
-   handoff: manifest: 57 files, 272410840 bytes, in build/handoff/MANIFEST
-   handoff: views written in 489 s
+   handoff: manifest: 57 files, 272440526 bytes, in build/handoff/MANIFEST
+   handoff: views written in 469 s
 
 The SPEF files are a fresh extraction with the kit's rules. The kit has
-one set of rules, so the three corners hold the same parasitics. The
-top's timing reports and its standalone SDC check show the sign-off miss,
--2.7 ps of setup at SS.
+one set of rules, so the three corners hold the same parasitics.
 
 Views
 -----
@@ -31,19 +29,19 @@ sha256 and date of every source.
    ===============================  ============  ========================================
    file                                    bytes  from
    ===============================  ============  ========================================
-   ``flat/flat_func_ff.log``               9,784  hand-off netlists and SPEF, flat timing
-   ``flat/flat_func_ff.rpt``             132,380  hand-off netlists and SPEF, flat timing
+   ``flat/flat_func_ff.log``              10,040  hand-off netlists and SPEF, flat timing
+   ``flat/flat_func_ff.rpt``             139,051  hand-off netlists and SPEF, flat timing
    ``flat/flat_func_ff.sdc``             140,769  hand-off netlists and SPEF, flat timing
-   ``flat/flat_func_ss.log``               9,801  hand-off netlists and SPEF, flat timing
-   ``flat/flat_func_ss.rpt``             134,459  hand-off netlists and SPEF, flat timing
+   ``flat/flat_func_ss.log``              10,055  hand-off netlists and SPEF, flat timing
+   ``flat/flat_func_ss.rpt``             141,199  hand-off netlists and SPEF, flat timing
    ``flat/flat_func_ss.sdc``             135,767  hand-off netlists and SPEF, flat timing
-   ``flat/flat_shift_ff.log``              6,606  hand-off netlists and SPEF, flat timing
-   ``flat/flat_shift_ff.rpt``            129,968  hand-off netlists and SPEF, flat timing
+   ``flat/flat_shift_ff.log``              6,714  hand-off netlists and SPEF, flat timing
+   ``flat/flat_shift_ff.rpt``            134,708  hand-off netlists and SPEF, flat timing
    ``flat/flat_shift_ff.sdc``            141,597  hand-off netlists and SPEF, flat timing
-   ``flat/flat_shift_ss.log``              6,623  hand-off netlists and SPEF, flat timing
-   ``flat/flat_shift_ss.rpt``            132,642  hand-off netlists and SPEF, flat timing
+   ``flat/flat_shift_ss.log``              6,731  hand-off netlists and SPEF, flat timing
+   ``flat/flat_shift_ss.rpt``            137,382  hand-off netlists and SPEF, flat timing
    ``flat/flat_shift_ss.sdc``            139,895  hand-off netlists and SPEF, flat timing
-   ``flat/flat_timing.rpt``                8,199  hand-off netlists and SPEF, flat timing
+   ``flat/flat_timing.rpt``                9,347  hand-off netlists and SPEF, flat timing
    ``sps_row/ir/VDD.log``                    627  row sign-off run of the release
    ``sps_row/ir/VSS.log``                    627  row sign-off run of the release
    ``sps_row/ir/ir.txt``                     827  row sign-off run of the release
@@ -73,7 +71,7 @@ sha256 and date of every source.
    ``sps_top/sps_top.TT.spef``        28,235,871  top 6_final.odb
    ``sps_top/sps_top.budgets.csv``         1,893  top 6_final.odb, project SDC
    ``sps_top/sps_top.func.sdc``            5,532  top 6_final.odb, project SDC
-   ``sps_top/sps_top.gds``            65,138,528  top 6_final.gds
+   ``sps_top/sps_top.gds``            65,143,444  top 6_final.gds
    ``sps_top/sps_top.lef``                54,669  top 6_final.odb
    ``sps_top/sps_top.pg.v``            8,438,363  top 6_final.odb
    ``sps_top/sps_top.pins.csv``           16,126  top 6_final.odb
@@ -83,15 +81,27 @@ sha256 and date of every source.
    ``sps_top/sps_top_slow.lib``          232,302  top 6_final.odb
    ``sps_top/sps_top_typ.lib``           232,022  top 6_final.odb
    ``sps_top/timing/func_FF.rpt``         70,327  top 6_final.odb, row model
-   ``sps_top/timing/func_SS.rpt``        148,650  top 6_final.odb, row model
+   ``sps_top/timing/func_SS.rpt``        148,655  top 6_final.odb, row model
    ``sps_top/timing/shift_FF.rpt``        68,008  top 6_final.odb, row model
    ``sps_top/timing/shift_SS.rpt``       126,373  top 6_final.odb, row model
    ``sps_top/top_htree.log``                 974  top 4_1_cts.log
    ``sps_top/top_htree.tcl``               8,115  flow/scripts/top_htree.tcl
    ===============================  ============  ========================================
 
+Against release 1.0's hand-off, the same 57 files were written. Eleven
+differ in size: the top's GDS (4,916 bytes more, since it now holds the
+cell of ``HB4xp67_ASAP7_75t_L``, which the 13 swapped instances use), the
+top's ``func`` SS timing report (its
+worst slack is now positive), and the flat timing reports, which list
+more since the flat timing script judges worst slack against its limit
+(commit ``60516d8``). The Liberty models, abstracts, netlists and SPEF
+files have the sizes of release 1.0's.
+
 Against the release sign-off
 ----------------------------
+
+Release 1.0.1, ``build/signoff/row`` and ``top`` against the hand-off's
+own timing reports:
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +113,8 @@ Against the release sign-off
      - +5.2 ps, +6.0 ps
      - +5.2 ps, +5.9 ps
    * - top setup and hold, ``func`` SS
-     - -2.7 ps, +16.7 ps
-     - -2.7 ps, +16.7 ps
+     - +10.3 ps, +16.7 ps
+     - +10.3 ps, +16.7 ps
    * - top setup and hold, ``shift`` SS
      - +247.3 ps, +16.7 ps
      - +247.3 ps, +16.7 ps

@@ -1,7 +1,198 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is commit ``cb1c8d8``, tagged ``v1.0``. It was built once from a
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit ``2d6fced``. It was built twice, each time in a
+fresh clone of that commit with an empty build folder and the locked limits
+beside it, so that ``signoff`` judged ``lock``. Every verdict that ended is
+``SIGNOFF PASS``, but no ``--release`` run of the top has ended yet, so the
+release is not complete.
+
+First build
+~~~~~~~~~~~
+
+::
+
+   make signoff FLOW_CORES=8 SIGNOFF_CORES=6
+   make handoff FLOW_CORES=4
+   signoff run signoff/sps_row.toml --release -j 5 --out build/release/row
+   signoff run signoff/sps_top.toml --release -j 5 --out build/release/top
+   signoff run signoff/sps_row.toml --record -j 4 --out build/record/row
+   signoff run signoff/sps_top.toml --record -j 5 --out build/record/top
+
+``make signoff`` ran on 2026-12-25 from 14:39:51 to 17:22:15 UTC (9,744 s)
+and exited 0, with ``SIGNOFF PASS`` at both levels and every step passed.
+``make handoff`` (17:22 to 17:31, ``runs/handoff.rst``), the row's
+``--release`` run (16:02 to 16:58) and the row's ``--record`` run (16:10 to
+17:32) ended. The machine was stopped at about 17:55, while the top's
+``--release`` and ``--record`` runs were still going, and the build folder
+was lost with it. The row's record, copied out before the stop, is the
+row's part of ``runs/signoff.csv``. The top's part is still that of an
+older run (setup 0.43 ps); the top's ``record`` check passed against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``signoff run signoff/sps_row.toml`` (``build/signoff/row``)
+     - ``SIGNOFF PASS sps_row: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/sps_top.toml`` (``build/signoff/top``)
+     - ``SIGNOFF PASS sps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``signoff run signoff/sps_row.toml --release``
+     - ``SIGNOFF PASS sps_row: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/sps_row.toml --record``
+     - ``SIGNOFF PASS sps_row: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/sps_top.toml --release`` and ``--record``
+     - not ended: stopped with the machine
+
+``lock`` passed in every run that ended (``2 of 2 items passed``).
+
+.. list-table:: Steps of make signoff, from ``build/status``
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - ``row_signoff``
+     - passed
+     - 2,968
+   * - ``row_scan_shift``
+     - passed: chains of 3,703 (``clk``) and 59 (``ring_clk``) flops
+     - 48
+   * - ``row_cell_shares``
+     - passed: hold buffers 5.07% of cell area, SLVT 5.28% of cells
+     - 1
+   * - ``fourstate``
+     - passed, both resets released together and the ring 1 us later
+     - 36
+   * - ``top_signoff``
+     - passed
+     - 3,924
+   * - ``top_scan_shift``
+     - passed: chains of 32,053 and 547 flops
+     - 90
+   * - ``top_cell_shares``
+     - passed: hold buffers 6.95% (1,362 buffers), SLVT 13.95%
+     - 1
+   * - ``flat_timing``
+     - passed, 0 limits missed (``runs/flat_timing_final.txt``)
+     - 300
+
+Second build
+~~~~~~~~~~~~
+
+The second build was made to obtain the top's ``--release`` verdict. It
+ran the flow, then the steps of ``make signoff`` with the commands and
+order of its recipe, each level's as soon as that level was built, and
+beside them the release and record runs::
+
+   make top-final FLOW_CORES=8
+   STEP="scripts/run_step.sh build/status"
+   ROW=build/flow/sps_row/results/asap7/sps_row/base/6_final.odb
+   TOP=build/flow/sps_top/results/asap7/sps_top/base/6_final.odb
+   $STEP row_signoff signoff run signoff/sps_row.toml -j 6 --out build/signoff/row
+   OUT=build/scan/row $STEP row_scan_shift scripts/scan_shift.sh row $ROW
+   SHARES_ODB=$ROW SHARES_LEVEL=sps_row $STEP row_cell_shares openroad -exit -no_splash scripts/cell_shares.tcl
+   $STEP fourstate tests/fourstate/run.sh
+   $STEP top_signoff signoff run signoff/sps_top.toml -j 6 --out build/signoff/top
+   signoff run signoff/sps_row.toml --release -j 4 --out build/release/row
+   signoff run signoff/sps_top.toml --release -j 5 --out build/release/top
+   signoff run signoff/sps_top.toml --record -j 4 --out build/record/top
+
+The flow ran on 2026-12-25 from 18:00 to 21:15 UTC beside the ECO build of
+``runs/eco1.rst``. The row's steps and its ``--release`` run started at
+20:14, once the row was built. The top's runs started at 21:32, once the
+row's sign-off run had passed, since the top takes each row's power from
+it.
+
+The row's ``6_final.odb`` is byte for byte release 1.0's (sha256
+``a3879a30f4b57951``, ``runs/handoff_excerpts.txt``), so the first build's
+row was too. The top's ECO stage made the same 13 swaps (FLW-1202: worst
+setup 10.3 ps at SS, hold 4.3 ps at FF), and the top's GDS has the size
+of the first build's hand-off copy (65,143,444 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - row steps (``build/status``)
+     - ``row_signoff`` (4,688 s), ``row_scan_shift`` (89 s), ``row_cell_shares`` (2 s) and ``fourstate`` (148 s) passed, with the first build's figures
+   * - ``signoff run signoff/sps_row.toml`` (``build/signoff/row``)
+     - ``SIGNOFF PASS sps_row: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/sps_row.toml --release`` (20:14 to 22:34)
+     - ``SIGNOFF PASS sps_row: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/sps_top.toml --record``
+     - stopped at 23:11 after 17 checks had passed, to leave the machine
+       to the other two top runs
+   * - ``top_signoff`` and ``signoff run signoff/sps_top.toml --release``
+     - not ended when this record was written (23:50 UTC): the top's DRC,
+       most of a top run, was still going. Every check of both runs that
+       had ended by then passed.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+From the first build's sign-off runs. The second build's row run gave the
+same row figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sps_row``
+     - ``sps_top``
+   * - setup, worst of every mode and corner
+     - +5.2 ps
+     - +10.3 ps (func, SS)
+   * - hold, worst of every mode and corner
+     - +3.3 ps
+     - +4.3 ps
+   * - IR drop, VDD and VSS
+     - 0.27% and 0.34% (limit 1.0%)
+     - 1.008% and 1.010% (limit 1.5%)
+   * - power, workload at TT
+     - 52.27 mW
+     - 423.4 mW with the rows
+   * - mutants (control)
+     - 90% (100%)
+     - 86.7% (95%)
+   * - die area (goal)
+     - 12,237.6 um2 (12,240)
+     - 125,842.4 um2 (125,850)
+
+The first build's flat timing gave the same figures as the closure build, line for line
+apart from the sessions' run times: setup +10.3 ps at SS, hold +4.3 ps
+(``func``) and +5.2 ps (``shift``) at FF, ``clk`` insertion 438.5 and
+304.6 ps, flop skew 51.3 and 64.6 ps, tap spread 4.6 and 3.8 ps, report
+hops +26.6 ps at worst.
+
+What differs from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit adds the top's ECO stage (``flow/scripts/top_eco.tcl`` with its
+hold guard on whole paths, sourced by ``top_pre_final.tcl``, with its
+``TOP_ECO_*`` settings in ``flow/sps_top/config.mk``), the flat timing
+script's limits on worst slack (``60516d8``), an empty
+``signoff/pending`` and records. No RTL, constraint or other flow file
+changed. The row's databases and views are
+those of release 1.0. The top's ECO stage made the same 13 swaps as in
+the closure build, all HB4xp67 hold buffers from RVT to LVT on paths
+into ``u_table.alert_data``; with them the top's setup goes from -2.7 ps
+to +10.3 ps and its hold stays at +4.3 ps. The top's ``6_final.def``
+differs from release 1.0's in those 13 masters alone, and the top's GDS
+gains the LVT hold buffer's cell. The first build's DEF files and
+netlists of both levels were byte for byte those of the closure build of
+``7851a01`` (``runs/closure.rst``), and its SPEF files differed from them
+only in their date line.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``cb1c8d8``. It was built once from a
 fresh clone of that commit with an empty build folder::
 
    make signoff FLOW_CORES=8 SIGNOFF_CORES=4
@@ -15,7 +206,7 @@ their own output folders. A CI run of the same commit in another fresh
 clone with an empty HOME, at lower priority, passed in 2,356 s.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +236,7 @@ every other check of both levels passed, ``clocks`` among them (worst
 clock pin slew 25.2 ps at TT, against 63.8 ps before the ring leaf split).
 
 Steps of make signoff
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 From ``build/status`` of the run:
 
@@ -89,7 +280,7 @@ SS, it fails on that path alone, and the figures of the release run's other
 three sessions meet the limits that it now applies.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``build/flat/flat_timing.rpt`` of the run, both routed levels with the
 flow's SPEFs:
@@ -135,7 +326,7 @@ flow's SPEFs:
      - 177.4 ps, 34.3 ps
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -8,19 +8,32 @@ superspreader. It is built in ASAP7 as one top level (`sps_top`) and one
 hardened row partition (`sps_row`) placed eight times, with 112 register-file
 macros in all.
 
-Both levels are **signed off** in one clean build. `make signoff` from a
-fresh clone of commit `7851a01` rebuilt both levels to GDS and gave
-`SIGNOFF PASS sps_row` and `SIGNOFF PASS sps_top`, and every own check of
-that run passed: scan shift through every chain, the four-state run, the
-hold-buffer and SLVT shares, and flat timing with 0 limits missed
-([runs/closure.rst](runs/closure.rst)). `signoff/pending` is empty. The
-last top miss (-2.7 ps setup through a hold buffer that the routed design
-no longer needed) is closed by an ECO stage in the top's final report,
-which gives 13 such buffers their LVT twin without touching the routing
-([runs/top_route.rst](runs/top_route.rst)). Release 1.0 (tag `v1.0`,
-commit `cb1c8d8`, [runs/release.rst](runs/release.rst)) predates that
-stage and its top fails on that path; no release has been made from the
-closure build yet.
+Release 1.0.1 is commit `2d6fced`. Both levels are **signed off** in one
+build of that commit, from a fresh clone with an empty build folder and
+the locked limits beside it: `make signoff` gave `SIGNOFF PASS sps_row`
+and `SIGNOFF PASS sps_top` with `lock` judged, and every own check passed
+(scan shift through every chain, the four-state run, the hold-buffer and
+SLVT shares, and flat timing with 0 limits missed). The row also gave
+`SIGNOFF PASS` with `--release`, and `make handoff` of that commit (now
+`make handoff-1.0.1`) wrote the hand-off views from that build
+([runs/release.rst](runs/release.rst),
+[runs/handoff.rst](runs/handoff.rst)). The release is **not complete**:
+no `--release` run of the top has ended yet. The first build's was cut
+off when the machine was stopped, and a second build of the same commit
+(the same row database, byte for byte) had not finished it when this was
+written. Release 1.0.1 differs from release 1.0 (commit `cb1c8d8`) in the
+top's ECO stage, which gives 13 hold buffers their LVT twin without
+touching the routing and closes release 1.0's 2.7 ps setup miss
+([runs/top_route.rst](runs/top_route.rst)).
+
+Release 1.1, in which the two drop counters hold at 0xFFFF, is being made
+as a functional ECO on release 1.0.1's routed databases (`eco/`,
+[runs/eco1.rst](runs/eco1.rst)). It is **not signed off**. In a clean
+`make signoff` the changed row passed every check but two: `equiv` leaves
+eight untouched hash registers undecided, a fault of the tool that
+`signoff/pending` lists and a BDD check of the same miter settles, and
+`record` has no figures for the ECO configurations yet. The top's ECO
+sign-off has not been completed.
 
 ![Routed top level: eight row partitions around the spine](runs/sps_top_route.png)
 
@@ -28,37 +41,38 @@ closure build yet.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | closure, row sign-off |
-| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | closure, row sign-off |
-| alert latency, contended | no limit | 24 | closure, row sign-off |
-| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | closure, row sign-off |
-| coverage, lines and branches | sign-off bars | lines 100%, branches 98.6% (row run); 100% and 100% in CI | closure, row sign-off; [runs/bench.rst](runs/bench.rst) |
-| mutants | sign-off bars | row 90% (control 100%), top 86.7% (control 95%) | closure, both sign-off runs |
-| row power, workload at TT | no limit | 52.27 mW | closure, row sign-off |
-| block power, workload at TT | no limit | 423.4 mW with the rows | closure, top sign-off |
-| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +5.2 ps, hold +3.3 ps | closure, row sign-off |
-| top setup and hold, every mode and corner, extracted | 0 ps or better | setup +10.3 ps (func, SS), hold +4.3 ps (FF) | closure, top sign-off |
-| IR drop per rail | 1.0% in a row, 1.5% at the top | row 0.34%; top 1.008% VDD, 1.010% VSS, rows at their own power | closure, both sign-off runs |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | closure, both sign-off runs |
-| slew, capacitance, clock pin slew | Liberty and sign-off limits | pass at both levels; top clock pins 25.2 ps at TT (limit 60) | closure, both sign-off runs |
-| die area | row 12,240 um2, top 125,850 um2 | 12,237.6 and 125,842.4 um2 | closure, both sign-off runs |
-| hold buffers | under 8% of cell area | row 5.07%, top 6.95% | closure, `scripts/cell_shares.tcl` |
-| SLVT share of cells | at most 32% | row 5.28%, top 13.95% | closure, `scripts/cell_shares.tcl` |
+| throughput (`bench_header_rate`) | 1.0 header per cycle | 1.000 | 1.0.1, row sign-off |
+| alert latency, directed (`bench_alert_latency_cycles`) | at most 22 cycles | 20 | 1.0.1, row sign-off |
+| alert latency, contended | no limit | 24 | 1.0.1, row sign-off |
+| scrub time at 119 of 120 load | about 30,700 cycles | 30,722 | 1.0.1, row sign-off |
+| coverage, lines and branches | sign-off bars | lines 100%, branches 98.6% (row run); 100% and 100% in CI | 1.0.1, row sign-off; [runs/bench.rst](runs/bench.rst) |
+| mutants | sign-off bars | row 90% (control 100%), top 86.7% (control 95%) | 1.0.1, both sign-off runs |
+| row power, workload at TT | no limit | 52.27 mW | 1.0.1, row sign-off |
+| block power, workload at TT | no limit | 423.4 mW with the rows | 1.0.1, top sign-off |
+| row setup and hold, every mode and corner, extracted | 0 ps or better | setup +5.2 ps, hold +3.3 ps | 1.0.1, row sign-off |
+| top setup and hold, every mode and corner, extracted | 0 ps or better | setup +10.3 ps (func, SS), hold +4.3 ps (FF) | 1.0.1, top sign-off |
+| IR drop per rail | 1.0% in a row, 1.5% at the top | row 0.34%; top 1.008% VDD, 1.010% VSS, rows at their own power | 1.0.1, both sign-off runs |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | 1.0.1, both sign-off runs |
+| slew, capacitance, clock pin slew | Liberty and sign-off limits | pass at both levels; top clock pins 25.2 ps at TT (limit 60) | 1.0.1, both sign-off runs |
+| die area | row 12,240 um2, top 125,850 um2 | 12,237.6 and 125,842.4 um2 | 1.0.1, both sign-off runs |
+| hold buffers | under 8% of cell area | row 5.07%, top 6.95% | 1.0.1, `scripts/cell_shares.tcl` |
+| SLVT share of cells | at most 32% | row 5.28%, top 13.95% | 1.0.1, `scripts/cell_shares.tcl` |
 | row utilization at start | 53% | 52.9% planned, 53.7% placed | `scripts/check_floorplan.tcl` in CI |
 | M6 tracks left to the top | at least one third | 35.7% in the least period | `scripts/check_floorplan.tcl` in CI |
-| scan shift, every chain | passes | row: 3,703 and 59 flops; top: 32,053 and 547 flops | closure, `scripts/scan_shift.sh` |
-| four-state reset run | no control output unknown | passes | closure, `tests/fourstate/run.sh` |
-| cells | about 22,000 per row, 14,000 top | 16,190 per row, 12,207 top, routed | closure; [runs/cell_count.rst](runs/cell_count.rst) |
-| clock insertion across both levels | at most 595 ps | 438.5 ps at SS, 304.6 ps at FF | closure, flat timing |
-| flop skew across both levels | at most 100 ps | 51.3 ps at SS, 64.6 ps at FF | closure, flat timing |
-| H-tree tap spread | at most 15 ps | 4.6 ps at SS, 3.8 ps at FF | closure, flat timing |
-| port registers about their mean | within 30 ps | clk 21.3 ps early, 10.4 ps late (SS) | closure, flat timing |
-| report hop hold, SS and FF | 0 ps or better | +26.6 ps worst (`u_row0` into the top, FF) | closure, flat timing |
-| flat setup and hold, every mode | 0 ps or better | setup +10.3 ps at SS, hold +4.3 ps (FF); 0 limits missed | closure, flat timing ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
+| scan shift, every chain | passes | row: 3,703 and 59 flops; top: 32,053 and 547 flops | 1.0.1, `scripts/scan_shift.sh` |
+| four-state reset run | no control output unknown | passes | 1.0.1, `tests/fourstate/run.sh` |
+| cells | about 22,000 per row, 14,000 top | 16,190 per row, 12,207 top, routed | 1.0.1; [runs/cell_count.rst](runs/cell_count.rst) |
+| clock insertion across both levels | at most 595 ps | 438.5 ps at SS, 304.6 ps at FF | 1.0.1, flat timing |
+| flop skew across both levels | at most 100 ps | 51.3 ps at SS, 64.6 ps at FF | 1.0.1, flat timing |
+| H-tree tap spread | at most 15 ps | 4.6 ps at SS, 3.8 ps at FF | 1.0.1, flat timing |
+| port registers about their mean | within 30 ps | clk 21.3 ps early, 10.4 ps late (SS) | 1.0.1, flat timing |
+| report hop hold, SS and FF | 0 ps or better | +26.6 ps worst (`u_row0` into the top, FF) | 1.0.1, flat timing |
+| flat setup and hold, every mode | 0 ps or better | setup +10.3 ps at SS, hold +4.3 ps (FF); 0 limits missed | 1.0.1, flat timing ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
 
-"Closure" is the build of [runs/closure.rst](runs/closure.rst): commit
-`7851a01`, `make signoff FLOW_CORES=8 SIGNOFF_CORES=6` from a fresh clone
-with an empty build folder. Flat timing reads each level's flow SPEF.
+"1.0.1" is the first release build of [runs/release.rst](runs/release.rst):
+commit `2d6fced`, `make signoff FLOW_CORES=8 SIGNOFF_CORES=6` from a fresh
+clone with an empty build folder. Flat timing reads each level's flow
+SPEF. The second build's row sign-off gave the same row figures.
 
 ## What you need
 
@@ -89,7 +103,9 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift, the four-state run, hold-buffer and SLVT shares and flat timing; each step's exit code in `build/status` (about four hours, outside CI) |
+| `make signoff-1.0.1` | release 1.0.1: both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift, the four-state run, hold-buffer and SLVT shares and flat timing; each step's exit code in `build/status` (about three hours, outside CI) |
+| `make signoff` | release 1.1: release 1.0.1's databases, the ECO on both levels (`make eco1`), `signoff` on both ECO configurations, the BDD check of their equivalence miters, and the same own steps on the changed databases; exit codes in `build/status-eco1` |
+| `make eco1`, `eco1-tree`, `eco1-base-tree` | the ECO's databases; the patched copy of the sources; the copy with the new tests on release 1.0.1's RTL |
 | `make cell-shares`, `cell-shares-bad` | hold-buffer and SLVT shares of the routed levels, and the check's bad inputs |
 | `make -f flow/flow.mk row-final`, `top-final` | a level through its clock tree, routing and GDS |
 | `make test` | checks that need no layout |
@@ -97,8 +113,9 @@ Other targets:
 | `make scan-shift-row`, `scan-shift-top` | scan shift simulation of every chain (set `SCAN_ROW_ODB`, `SCAN_TOP_ODB`) |
 | `make flat-timing` | flat timing of both levels with each level's SPEF |
 | `make cases` | writes the bench vectors again from the reference model |
-| `make handoff` | both levels to GDS, then the hand-off views, budgets and reports in `build/handoff` ([doc/integration.rst](doc/integration.rst)) |
-| `make handoff-views` | the hand-off views from the routed databases as they stand |
+| `make handoff` | release 1.1: the ECO databases, then the hand-off views, budgets and reports in `build/handoff`, with the IR reports of the ECO sign-off runs ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff-1.0.1` | release 1.0.1: both levels to GDS, then the same views in `build/handoff-1.0.1` |
+| `make handoff-views` | the hand-off views from the routed databases as they stand (`HANDOFF_ROW_RESULTS`, `HANDOFF_TOP_RESULTS` and the run folders choose them) |
 | `make -f flow/flow.mk row-place-64` | the row at `BITMAP_W` = 64 |
 
 A flow stage reruns when the content of its inputs changes, not their
@@ -136,18 +153,21 @@ test, written in its commit message.
 Closed: specification and interface, reference model, full-size RTL of both
 levels, bench with eleven runs passing through `signoff`, mutants above
 their bars, the DR-15 phase lock (bench run `launch_lock`), the register
-file clock gating, both levels signed off in one clean `make signoff`
-(`SIGNOFF PASS sps_row` and `SIGNOFF PASS sps_top`,
-[runs/closure.rst](runs/closure.rst)), the top's last setup miss (DR-22)
-by the ECO stage, scan shift through every chain of both levels, the
-four-state run, flat timing with every limit met, hold buffers and SLVT
-under their limits at both levels, the hand-off views of release 1.0
+file clock gating, the top's last setup miss (DR-22) by the ECO stage, and
+release 1.0.1's build: both levels signed off in one clean `make signoff`,
+with `lock` judged, the row again with `--release`, scan shift through every chain
+of both levels, the four-state run, flat timing with every limit met, hold
+buffers and SLVT under their limits at both levels, the hand-off views
 ([runs/handoff.rst](runs/handoff.rst)) and the integration notes
 ([doc/integration.rst](doc/integration.rst)).
 
-Open: no `--release` runs, hand-off views or tag have been made from the
-closure build; the released views (`v1.0`) carry the top's 2.7 ps setup
-miss. `runs/signoff.csv` still holds the top setup figure of an older run
-(0.43 ps; the closure build's `record` check passed within its 2%). The
+Open: the top's `--release` run of release 1.0.1. Release 1.1
+(saturating drop counters) is not signed off; what its
+ECO has and has not passed is in [runs/eco1.rst](runs/eco1.rst), and
+`signoff/pending` lists the ECO configurations' open items.
+`runs/signoff.csv` holds the row's figures of the first release build's
+`--record` run, but the top's are still those of an older run (setup
+0.43 ps), because neither build's top `--record` run ended. The top's
+sign-off run in `make signoff` passed its `record` check against them. The
 specification's planned cell counts were not reached
 ([runs/cell_count.rst](runs/cell_count.rst)).
