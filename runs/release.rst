@@ -128,10 +128,12 @@ of the first build's hand-off copy (65,143,444 bytes).
    * - ``signoff run signoff/sps_top.toml --record``
      - stopped at 23:11 after 17 checks had passed, to leave the machine
        to the other two top runs
-   * - ``top_signoff`` and ``signoff run signoff/sps_top.toml --release``
-     - not ended when this record was written (23:50 UTC): the top's DRC,
-       most of a top run, was still going. Every check of both runs that
-       had ended by then passed.
+   * - ``top_signoff`` (``build/signoff/top``, 7,334 s)
+     - ``SIGNOFF PASS sps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``signoff run signoff/sps_top.toml --release`` (from 21:32)
+     - not ended when this record was written (23:50 UTC): its DRC, most
+       of a top run, was still going. Every check that had ended passed,
+       mutants among them.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
