@@ -129,7 +129,7 @@ of the first build's hand-off copy (65,143,444 bytes).
      - stopped at 23:11 after 17 checks had passed, to leave the machine
        to the other two top runs
    * - top steps (``build/status``)
-     - ``top_scan_shift`` (177 s, chains of 32,053 and 547 flops) and ``top_cell_shares`` (1 s, hold buffers 6.95%, SLVT 13.95%) passed; ``flat_timing`` was running at 23:50
+     - ``top_scan_shift`` (177 s, chains of 32,053 and 547 flops) and ``top_cell_shares`` (1 s, hold buffers 6.95%, SLVT 13.95%) passed; ``flat_timing`` (533 s) passed with 0 limits missed, every figure equal to the first build's; the summary of ``build/status`` passed all eight steps
    * - ``top_signoff`` (``build/signoff/top``, 7,334 s)
      - ``SIGNOFF PASS sps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
    * - ``signoff run signoff/sps_top.toml --release`` (from 21:32)
