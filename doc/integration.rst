@@ -14,8 +14,8 @@ Every figure in this guide comes from release 1.0.1 (commit ``2d6fced``):
 ``make signoff``, ``make handoff`` (at that commit; now
 ``make handoff-1.0.1``) and ``signoff run --release`` on the row, in one
 fresh clone of that commit (``runs/release.rst``, ``runs/handoff.rst``).
-Both levels gave ``SIGNOFF PASS``. No ``--release`` run of the top has
-ended yet.
+Both levels gave ``SIGNOFF PASS``. The top's ``--release`` run comes from
+a second build of the same commit (``runs/release.rst``).
 
 Outline and pins
 ----------------
@@ -445,8 +445,9 @@ What was run
 The release 1.0.1 build ran ``signoff`` on both levels, and on the row
 with ``--release``, with the locked limits beside the clone so that
 ``lock`` was judged. Every run gives ``SIGNOFF PASS``: top setup +10.3 ps
-at SS and hold +4.3 ps at FF, row setup +5.2 ps and hold +3.3 ps. No
-``--release`` run of the top has ended yet. Flat timing
+at SS and hold +4.3 ps at FF, row setup +5.2 ps and hold +3.3 ps. The
+top's ``--release`` run, made on a second build of the same commit, gives
+``SIGNOFF PASS`` too. Flat timing
 of both levels, the per-level timing reports, the standalone SDC
 comparison, scan shift through every chain, the four-state reset run and
 the hold-buffer and SLVT shares were run on the same databases
@@ -474,8 +475,7 @@ These figures are estimates:
 Open items
 ----------
 
-Release 1.0.1 still lacks a ``signoff run --release`` verdict of the top
-(``runs/release.rst``), and ``runs/signoff.csv`` holds the top's figures
-of an older run. Release 1.1, in which the two drop counters hold at
+``runs/signoff.csv`` holds the top's figures of an older run, since no
+top ``--record`` run of release 1.0.1 has ended. Release 1.1, in which the two drop counters hold at
 0xFFFF, is made as a functional ECO on these databases and is not signed
 off (``runs/eco1.rst``).

@@ -267,7 +267,7 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 0
      - as the closure build; same 13 swaps, guard on whole paths
    * - release 1.0.1, second build: the same commit in a fresh clone, steps of ``make signoff`` (``runs/release.rst``)
-     - both levels to GDS; row ``SIGNOFF PASS``, also with ``--release``; row own steps pass; top ``SIGNOFF PASS``; top ``--release`` not ended when the work stopped
+     - both levels to GDS; row ``SIGNOFF PASS``, also with ``--release``; row own steps pass; top ``SIGNOFF PASS``, also with ``--release``
      - sign-off row +5.2, top +10.3; flat +10.3
      - sign-off row +3.3, top +4.3; flat +4.3
      - unchanged

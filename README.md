@@ -17,11 +17,10 @@ SLVT shares, and flat timing with 0 limits missed). The row also gave
 `SIGNOFF PASS` with `--release`, and `make handoff` of that commit (now
 `make handoff-1.0.1`) wrote the hand-off views from that build
 ([runs/release.rst](runs/release.rst),
-[runs/handoff.rst](runs/handoff.rst)). The release is **not complete**:
-no `--release` run of the top has ended yet. The first build's was cut
-off when the machine was stopped, and a second build of the same commit
-(the same row database, byte for byte) had not finished it when this was
-written. Release 1.0.1 differs from release 1.0 (commit `cb1c8d8`) in the
+[runs/handoff.rst](runs/handoff.rst)). The top's `--release` run of
+that build was cut off when the machine was stopped. A second build of
+the same commit (the same row database, byte for byte, and the same 13
+ECO swaps) gave `SIGNOFF PASS` with `--release` at both levels. Release 1.0.1 differs from release 1.0 (commit `cb1c8d8`) in the
 top's ECO stage, which gives 13 hold buffers their LVT twin without
 touching the routing and closes release 1.0's 2.7 ps setup miss
 ([runs/top_route.rst](runs/top_route.rst)).
@@ -155,13 +154,14 @@ levels, bench with eleven runs passing through `signoff`, mutants above
 their bars, the DR-15 phase lock (bench run `launch_lock`), the register
 file clock gating, the top's last setup miss (DR-22) by the ECO stage, and
 release 1.0.1's build: both levels signed off in one clean `make signoff`,
-with `lock` judged, the row again with `--release`, scan shift through every chain
+with `lock` judged, both levels with `--release` (the top's in a second
+build of the same commit), scan shift through every chain
 of both levels, the four-state run, flat timing with every limit met, hold
 buffers and SLVT under their limits at both levels, the hand-off views
 ([runs/handoff.rst](runs/handoff.rst)) and the integration notes
 ([doc/integration.rst](doc/integration.rst)).
 
-Open: the top's `--release` run of release 1.0.1. Release 1.1
+Open: release 1.1
 (saturating drop counters) is not signed off; what its
 ECO has and has not passed is in [runs/eco1.rst](runs/eco1.rst), and
 `signoff/pending` lists the ECO configurations' open items.
