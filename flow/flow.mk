@@ -50,9 +50,16 @@ row-route: row-cts
 	$(ROW_FLOW) route
 	$(STAGE_SYNC) sps_row record
 
+# Skip the flow's finish when the final stage is kept
+# Its GDS merge reruns on every call and dates the GDS anew, so the file's
+# sha256 would no longer be the one that the sign-off runs judged.
 row-final: row-route
 	$(STAGE_SYNC) sps_row check
-	$(ROW_FLOW) finish
+	@if [ -s build/flow/sps_row/stamps/final.sha256 ] && [ -s $(ROW_RESULTS)/6_final.gds ]; then \
+	  echo "row-final: final stage kept, GDS left as it is"; \
+	else \
+	  $(ROW_FLOW) finish; \
+	fi
 	$(STAGE_SYNC) sps_row record
 
 row-timing: row-place
@@ -126,9 +133,16 @@ top-route: top-cts
 	$(TOP_FLOW) route
 	$(STAGE_SYNC) sps_top record
 
+# Skip the flow's finish when the final stage is kept
+# Its GDS merge reruns on every call and dates the GDS anew, so the file's
+# sha256 would no longer be the one that the sign-off runs judged.
 top-final: top-route
 	$(STAGE_SYNC) sps_top check
-	$(TOP_FLOW) finish
+	@if [ -s build/flow/sps_top/stamps/final.sha256 ] && [ -s $(TOP_RESULTS)/6_final.gds ]; then \
+	  echo "top-final: final stage kept, GDS left as it is"; \
+	else \
+	  $(TOP_FLOW) finish; \
+	fi
 	$(STAGE_SYNC) sps_top record
 
 top-timing: top-place
