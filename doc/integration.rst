@@ -10,12 +10,12 @@ its signal pins on the west and south edges. This guide gives what you need
 for that and names the run behind every figure. Port behaviour and the ring
 registers are in ``interface.rst``.
 
-Every figure in this guide comes from release 1.0.1 (commit ``2d6fced``):
-``make signoff``, ``make handoff`` (at that commit; now
-``make handoff-1.0.1``) and ``signoff run --release`` on the row, in one
-fresh clone of that commit (``runs/release.rst``, ``runs/handoff.rst``).
-Both levels gave ``SIGNOFF PASS``. The top's ``--release`` run comes from
-a second build of the same commit (``runs/release.rst``).
+Every figure in this guide comes from release 1.0.1 (commit ``2d6fced``),
+from one fresh clone of that commit: the steps of ``make signoff``,
+``signoff run --release`` and ``--record`` at both levels, and
+``make handoff`` (at that commit; now ``make handoff-1.0.1``). Both
+levels gave ``SIGNOFF PASS``, with and without ``--release``
+(``runs/release.rst``, ``runs/handoff.rst``).
 
 Outline and pins
 ----------------
@@ -442,15 +442,13 @@ after release 1.1 is all-layer too.
 What was run
 ------------
 
-The release 1.0.1 build ran ``signoff`` on both levels, and on the row
-with ``--release``, with the locked limits beside the clone so that
-``lock`` was judged. Every run gives ``SIGNOFF PASS``: top setup +10.3 ps
-at SS and hold +4.3 ps at FF, row setup +5.2 ps and hold +3.3 ps. The
-top's ``--release`` run, made on a second build of the same commit, gives
-``SIGNOFF PASS`` too. Flat timing
-of both levels, the per-level timing reports, the standalone SDC
-comparison, scan shift through every chain, the four-state reset run and
-the hold-buffer and SLVT shares were run on the same databases
+The release 1.0.1 build ran ``signoff`` on both levels, with and without
+``--release``, with the locked limits beside the clone so that ``lock``
+was judged. Every run gives ``SIGNOFF PASS``: top setup +10.3 ps at SS and
+hold +4.3 ps at FF, row setup +5.2 ps and hold +3.3 ps. Flat timing of
+both levels, the per-level timing reports, the standalone SDC comparison,
+scan shift through every chain, the four-state reset run and the
+hold-buffer and SLVT shares were run on the same databases
 (``runs/release.rst``).
 
 Release 1.0 (commit ``cb1c8d8``) predates the ECO stage. Its top fails
@@ -475,7 +473,6 @@ These figures are estimates:
 Open items
 ----------
 
-``runs/signoff.csv`` holds the top's figures of an older run, since no
-top ``--record`` run of release 1.0.1 has ended. Release 1.1, in which the two drop counters hold at
-0xFFFF, is made as a functional ECO on these databases and is not signed
-off (``runs/eco1.rst``).
+Release 1.1, in which the two drop counters hold at 0xFFFF, is made as a
+functional ECO on these databases and is not signed off
+(``runs/eco1.rst``).

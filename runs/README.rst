@@ -301,6 +301,20 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - row 0 (router and DRC)
      - row 17,143 placed cells (+7); top +7
+   * - ECO 1, records and sign-off runs on the same build (``runs/eco1.rst``)
+     - ``--record`` of both ECO configurations; row ``SIGNOFF FAIL`` on a stale pending record row, ``equiv`` open (tool); top own steps pass; top sign-off started before the row's run ended, so it did not count the rows
+     - sign-off row +4.9, top +10.3; flat +10.3
+     - sign-off row +2.3, top +4.3; flat +4.3
+     - 
+     - row 0
+     - flat 149,576 instances (+63)
+   * - release 1.0.1, second build: ``make handoff`` and top ``--record`` (``runs/release.rst``)
+     - hand-off written (57 files); the hand-off's GDS merge re-dated both GDS files, so the top's record run found no row run on the row's GDS (``levels`` failed, rows not counted); ``flow/flow.mk`` now keeps a kept final stage's GDS
+     - top +10.3
+     - top +4.3
+     - unchanged
+     - 0
+     - as above
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

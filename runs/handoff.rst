@@ -2,20 +2,37 @@ Hand-off views
 ==============
 
 The views of release 1.0.1 were written by ``make handoff FLOW_CORES=4``
-in the release clone of commit ``2d6fced``, right after ``make signoff``
-(``runs/release.rst``), from 17:22 to 17:31 UTC. Both levels were up to
-date by their stage stamps, so the hand-off read the databases that the
-release sign-off runs judged, and the IR reports come from those runs
-(``build/signoff/row`` and ``build/signoff/top``). The top's ``--release``
-and ``--record`` runs shared the machine::
+in the clone of commit ``2d6fced`` that gave ``SIGNOFF PASS`` at both
+levels, with and without ``--release`` (the second build of
+``runs/release.rst``), on 2026-12-26 from 00:53 to 01:09 UTC. Both levels
+were up to date by their stage stamps, so the hand-off read the databases
+that those runs judged, and the IR reports come from the sign-off runs
+``build/signoff/row`` and ``build/signoff/top``. The ECO's record runs
+shared the machine::
 
+   handoff: sdc_check_sps_row_func: setup worst slack 5.2 ps
+   handoff: sdc_check_sps_row_func: hold worst slack 5.9 ps
+   handoff: sdc_check_sps_row_func: 37 slacks agree with build/handoff/sps_row/timing/func_SS.rpt within 0.25 ps
    handoff: check_views: sps_row: abstract, 3 models, parasitics and netlists agree with 268 pins; clock-to-output slow 291.3 ps, typ 219.4 ps, fast 178.2 ps
    handoff: check_views: sps_top: abstract, 3 models, parasitics and netlists agree with 318 pins; clock-to-output slow 613.4 ps, typ 449.8 ps, fast 355.8 ps
-   handoff: sdc_check_sps_row_func: 37 slacks agree with build/handoff/sps_row/timing/func_SS.rpt within 0.25 ps
    handoff: sdc_check_sps_top_func: setup worst slack 10.3 ps
+   handoff: sdc_check_sps_top_func: hold worst slack 16.7 ps
    handoff: sdc_check_sps_top_func: 44 slacks agree with build/handoff/sps_top/timing/func_SS.rpt within 0.25 ps
-   handoff: manifest: 57 files, 272440526 bytes, in build/handoff/MANIFEST
-   handoff: views written in 469 s
+   handoff: manifest: 57 files, 272440546 bytes, in build/handoff/MANIFEST
+   handoff: views written in 921 s
+
+The hand-off called the flow's ``finish`` at both levels, which wrote each
+level's GDS again. The two GDS files differ from the ones that the
+sign-off runs judged in the dates of their BGNLIB and BGNSTR records
+alone, so their sha256 differs too (``runs/release.rst``). ``make handoff``
+no longer rewrites a kept GDS (``f874739``).
+
+The first build's hand-off (2026-12-25, 17:22 to 17:31 UTC) wrote the
+same 57 files. Against it, each SPEF file is 2 bytes longer, since its
+``*DATE`` line names another weekday, and the flat timing report is 8
+bytes longer, since its sessions took longer on the shared machine. Every
+``FIGURE`` line of the flat timing report other than the session times
+equals ``runs/flat_timing_final.txt``.
 
 The SPEF files are a fresh extraction with the kit's rules. The kit has
 one set of rules, so the three corners hold the same parasitics.
@@ -23,7 +40,7 @@ one set of rules, so the three corners hold the same parasitics.
 Views
 -----
 
-The listing is ``build/handoff/MANIFEST`` of the run, which also gives the
+The listing is ``build/handoff/MANIFEST`` of the second build's run, which also gives the
 sha256 and date of every source.
 
    ===============================  ============  ========================================
@@ -41,13 +58,13 @@ sha256 and date of every source.
    ``flat/flat_shift_ss.log``              6,731  hand-off netlists and SPEF, flat timing
    ``flat/flat_shift_ss.rpt``            137,382  hand-off netlists and SPEF, flat timing
    ``flat/flat_shift_ss.sdc``            139,895  hand-off netlists and SPEF, flat timing
-   ``flat/flat_timing.rpt``                9,347  hand-off netlists and SPEF, flat timing
+   ``flat/flat_timing.rpt``                9,355  hand-off netlists and SPEF, flat timing
    ``sps_row/ir/VDD.log``                    627  row sign-off run of the release
    ``sps_row/ir/VSS.log``                    627  row sign-off run of the release
    ``sps_row/ir/ir.txt``                     827  row sign-off run of the release
-   ``sps_row/sps_row.FF.spef``        25,663,287  row 6_final.odb
-   ``sps_row/sps_row.SS.spef``        25,663,287  row 6_final.odb
-   ``sps_row/sps_row.TT.spef``        25,663,287  row 6_final.odb
+   ``sps_row/sps_row.FF.spef``        25,663,289  row 6_final.odb
+   ``sps_row/sps_row.SS.spef``        25,663,289  row 6_final.odb
+   ``sps_row/sps_row.TT.spef``        25,663,289  row 6_final.odb
    ``sps_row/sps_row.budgets.csv``         2,129  row 6_final.odb, project SDC
    ``sps_row/sps_row.func.sdc``            7,048  row 6_final.odb, project SDC
    ``sps_row/sps_row.gds``            25,021,058  row 6_final.gds
@@ -66,9 +83,9 @@ sha256 and date of every source.
    ``sps_top/ir/VDD.log``                    627  top sign-off run of the release
    ``sps_top/ir/VSS.log``                    627  top sign-off run of the release
    ``sps_top/ir/ir.txt``                     783  top sign-off run of the release
-   ``sps_top/sps_top.FF.spef``        28,235,871  top 6_final.odb
-   ``sps_top/sps_top.SS.spef``        28,235,871  top 6_final.odb
-   ``sps_top/sps_top.TT.spef``        28,235,871  top 6_final.odb
+   ``sps_top/sps_top.FF.spef``        28,235,873  top 6_final.odb
+   ``sps_top/sps_top.SS.spef``        28,235,873  top 6_final.odb
+   ``sps_top/sps_top.TT.spef``        28,235,873  top 6_final.odb
    ``sps_top/sps_top.budgets.csv``         1,893  top 6_final.odb, project SDC
    ``sps_top/sps_top.func.sdc``            5,532  top 6_final.odb, project SDC
    ``sps_top/sps_top.gds``            65,143,444  top 6_final.gds

@@ -7,8 +7,13 @@ Release 1.0.1
 Release 1.0.1 is commit ``2d6fced``. It was built twice, each time in a
 fresh clone of that commit with an empty build folder and the locked limits
 beside it, so that ``signoff`` judged ``lock``. Every verdict that ended is
-``SIGNOFF PASS``. The top's ``--release`` verdict comes from the second
-build, since the machine stop cut off the first build's.
+``SIGNOFF PASS``. The second build is the release build: it gave
+``SIGNOFF PASS`` at both levels with and without ``--release``, every own
+step passed, and ``make handoff`` wrote the views from it. The top's part
+of ``runs/signoff.csv`` is its ``--record`` run. The row's part is the
+first build's ``--record`` run, whose 17 figures equal those of this
+build's row sign-off run as written. The first build's top ``--release``
+run was cut off by a machine stop.
 
 First build
 ~~~~~~~~~~~
@@ -24,13 +29,14 @@ First build
 
 ``make signoff`` ran on 2026-12-25 from 14:39:51 to 17:22:15 UTC (9,744 s)
 and exited 0, with ``SIGNOFF PASS`` at both levels and every step passed.
-``make handoff`` (17:22 to 17:31, ``runs/handoff.rst``), the row's
+``make handoff`` (17:22 to 17:31), the row's
 ``--release`` run (16:02 to 16:58) and the row's ``--record`` run (16:10 to
 17:32) ended. The machine was stopped at about 17:55, while the top's
 ``--release`` and ``--record`` runs were still going, and the build folder
 was lost with it. The row's record, copied out before the stop, is the
-row's part of ``runs/signoff.csv``. The top's part is still that of an
-older run (setup 0.43 ps); the top's ``record`` check passed against it.
+row's part of ``runs/signoff.csv``. The top's part was then that of an
+older run (setup 0.43 ps), and the top's ``record`` check passed against
+it.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +93,7 @@ Second build
 The second build was made to obtain the top's ``--release`` verdict. It
 ran the flow, then the steps of ``make signoff`` with the commands and
 order of its recipe, each level's as soon as that level was built, and
-beside them the release and record runs::
+beside them the release and record runs, then the hand-off::
 
    make top-final FLOW_CORES=8
    STEP="scripts/run_step.sh build/status"
@@ -100,6 +106,7 @@ beside them the release and record runs::
    $STEP top_signoff signoff run signoff/sps_top.toml -j 6 --out build/signoff/top
    signoff run signoff/sps_row.toml --release -j 4 --out build/release/row
    signoff run signoff/sps_top.toml --release -j 5 --out build/release/top
+   make handoff FLOW_CORES=4
    signoff run signoff/sps_top.toml --record -j 4 --out build/record/top
 
 The flow ran on 2026-12-25 from 18:00 to 21:15 UTC beside the ECO build of
@@ -125,7 +132,7 @@ of the first build's hand-off copy (65,143,444 bytes).
      - ``SIGNOFF PASS sps_row: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
    * - ``signoff run signoff/sps_row.toml --release`` (20:14 to 22:34)
      - ``SIGNOFF PASS sps_row: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
-   * - ``signoff run signoff/sps_top.toml --record``
+   * - ``signoff run signoff/sps_top.toml --record`` (first try)
      - stopped at 23:11 after 17 checks had passed, to leave the machine
        to the other two top runs
    * - top steps (``build/status``)
@@ -134,6 +141,30 @@ of the first build's hand-off copy (65,143,444 bytes).
      - ``SIGNOFF PASS sps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
    * - ``signoff run signoff/sps_top.toml --release`` (21:32 to 23:50)
      - ``SIGNOFF PASS sps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``make handoff FLOW_CORES=4`` (2026-12-26, 00:53 to 01:09)
+     - 57 views, every check of the hand-off passed (``runs/handoff.rst``)
+   * - ``signoff run signoff/sps_top.toml --record`` (01:09 to 04:16)
+     - ``SIGNOFF FAIL sps_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record``;
+       17 figures written, power 5.30 mW
+   * - ``signoff run signoff/sps_row.toml --only lvs,power`` (04:20 to 04:40)
+     - ``SIGNOFF PARTIAL``, both checks passed, 52.27 mW
+   * - ``signoff run signoff/sps_top.toml --record --only power`` (04:40 to 04:56)
+     - 423.42 mW written, ``each sps_row counts with the 52.27 mW of its own run``
+
+``make handoff`` called the flow's ``finish`` at both levels, whose GDS
+merge reruns on every call. It wrote both GDS files again with new dates
+in their BGNLIB and BGNSTR records and nothing else changed (every other
+record equal to the rebuilt release 1.0.1 GDS of the ECO build, read
+record by record). The sha256 of each GDS then differed from the one that
+the sign-off runs had judged. The top's ``--record`` run, started after
+the hand-off, found no row run on the row's GDS: ``levels`` failed and
+its power counted the top's cells alone. The row's power was therefore
+measured again on the rewritten GDS (``--only lvs,power``), and the top's
+power recorded again from it. ``runs/signoff.csv`` holds the 16 other
+figures of the first record run and the power of the second. Since
+``f874739``, ``row-final`` and ``top-final`` skip the flow's ``finish``
+when the final stage's stamp is kept, so ``make handoff`` leaves the
+signed-off GDS as it is.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
@@ -326,6 +357,21 @@ flow's SPEFs:
      -
      - 272.3 ps, 37.9 ps
      - 177.4 ps, 34.3 ps
+
+``make handoff`` called the flow's ``finish`` at both levels, whose GDS
+merge reruns on every call. It wrote both GDS files again with new dates
+in their BGNLIB and BGNSTR records and nothing else changed (every other
+record equal to the rebuilt release 1.0.1 GDS of the ECO build, read
+record by record). The sha256 of each GDS then differed from the one that
+the sign-off runs had judged. The top's ``--record`` run, started after
+the hand-off, found no row run on the row's GDS: ``levels`` failed and
+its power counted the top's cells alone. The row's power was therefore
+measured again on the rewritten GDS (``--only lvs,power``), and the top's
+power recorded again from it. ``runs/signoff.csv`` holds the 16 other
+figures of the first record run and the power of the second. Since
+``f874739``, ``row-final`` and ``top-final`` skip the flow's ``finish``
+when the final stage's stamp is kept, so ``make handoff`` leaves the
+signed-off GDS as it is.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~

@@ -10,29 +10,33 @@ macros in all.
 
 Release 1.0.1 is commit `2d6fced`. Both levels are **signed off** in one
 build of that commit, from a fresh clone with an empty build folder and
-the locked limits beside it: `make signoff` gave `SIGNOFF PASS sps_row`
-and `SIGNOFF PASS sps_top` with `lock` judged, and every own check passed
-(scan shift through every chain, the four-state run, the hold-buffer and
-SLVT shares, and flat timing with 0 limits missed). The row also gave
-`SIGNOFF PASS` with `--release`, and `make handoff` of that commit (now
-`make handoff-1.0.1`) wrote the hand-off views from that build
-([runs/release.rst](runs/release.rst),
-[runs/handoff.rst](runs/handoff.rst)). The top's `--release` run of
-that build was cut off when the machine was stopped. A second build of
-the same commit (the same row database, byte for byte, and the same 13
-ECO swaps) gave `SIGNOFF PASS` with `--release` at both levels. Release 1.0.1 differs from release 1.0 (commit `cb1c8d8`) in the
+the locked limits beside it. The steps of `make signoff` gave
+`SIGNOFF PASS sps_row` and `SIGNOFF PASS sps_top` with `lock` judged, and
+every own check passed (scan shift through every chain, the four-state
+run, the hold-buffer and SLVT shares, and flat timing with 0 limits
+missed). `signoff run --release` gave `SIGNOFF PASS` at both levels,
+`make handoff` of that commit (now `make handoff-1.0.1`) wrote the
+hand-off views from the same build, and `runs/signoff.csv` holds the
+figures of its `--record` runs ([runs/release.rst](runs/release.rst),
+[runs/handoff.rst](runs/handoff.rst)). An earlier build of the same
+commit gave the same verdicts, the same row database byte for byte and
+the same figures, but its top `--release` run was cut off by a machine
+stop. Release 1.0.1 differs from release 1.0 (commit `cb1c8d8`) in the
 top's ECO stage, which gives 13 hold buffers their LVT twin without
 touching the routing and closes release 1.0's 2.7 ps setup miss
 ([runs/top_route.rst](runs/top_route.rst)).
 
 Release 1.1, in which the two drop counters hold at 0xFFFF, is being made
 as a functional ECO on release 1.0.1's routed databases (`eco/`,
-[runs/eco1.rst](runs/eco1.rst)). It is **not signed off**. In a clean
-`make signoff` the changed row passed every check but two: `equiv` leaves
-eight untouched hash registers undecided, a fault of the tool that
-`signoff/pending` lists and a BDD check of the same miter settles, and
-`record` has no figures for the ECO configurations yet. The top's ECO
-sign-off has not been completed.
+[runs/eco1.rst](runs/eco1.rst)). It is **not signed off**, and no commit
+is named as release 1.1 yet. Both ECO configurations now have recorded
+figures. On the changed row every check passes but `equiv`, which leaves
+eight untouched hash registers undecided: a fault of the tool that
+`signoff/pending` lists and a BDD check of the same miter settles. So the
+row's best verdict is `SIGNOFF OPEN`, and `--release` fails there. The
+top's own steps (scan shift, cell shares, flat timing with the changed
+rows) pass on the ECO databases. No top ECO sign-off run has counted the
+rows yet, and release 1.1's hand-off has not been written.
 
 ![Routed top level: eight row partitions around the spine](runs/sps_top_route.png)
 
@@ -68,10 +72,10 @@ sign-off has not been completed.
 | report hop hold, SS and FF | 0 ps or better | +26.6 ps worst (`u_row0` into the top, FF) | 1.0.1, flat timing |
 | flat setup and hold, every mode | 0 ps or better | setup +10.3 ps at SS, hold +4.3 ps (FF); 0 limits missed | 1.0.1, flat timing ([runs/flat_timing_final.txt](runs/flat_timing_final.txt)) |
 
-"1.0.1" is the first release build of [runs/release.rst](runs/release.rst):
-commit `2d6fced`, `make signoff FLOW_CORES=8 SIGNOFF_CORES=6` from a fresh
-clone with an empty build folder. Flat timing reads each level's flow
-SPEF. The second build's row sign-off gave the same row figures.
+"1.0.1" is the release build of [runs/release.rst](runs/release.rst)
+(its second build of commit `2d6fced`, from a fresh clone with an empty
+build folder). Flat timing reads each level's flow SPEF. The first build
+gave the same figures.
 
 ## What you need
 
@@ -153,21 +157,17 @@ Closed: specification and interface, reference model, full-size RTL of both
 levels, bench with eleven runs passing through `signoff`, mutants above
 their bars, the DR-15 phase lock (bench run `launch_lock`), the register
 file clock gating, the top's last setup miss (DR-22) by the ECO stage, and
-release 1.0.1's build: both levels signed off in one clean `make signoff`,
-with `lock` judged, both levels with `--release` (the top's in a second
-build of the same commit), scan shift through every chain
-of both levels, the four-state run, flat timing with every limit met, hold
-buffers and SLVT under their limits at both levels, the hand-off views
-([runs/handoff.rst](runs/handoff.rst)) and the integration notes
+release 1.0.1's build: both levels signed off in one clean build of its
+commit, with `lock` judged, and with `--release`, scan shift through every
+chain of both levels, the four-state run, flat timing with every limit
+met, hold buffers and SLVT under their limits at both levels, the
+hand-off views written from the same build
+([runs/handoff.rst](runs/handoff.rst)), its figures in
+`runs/signoff.csv`, and the integration notes
 ([doc/integration.rst](doc/integration.rst)).
 
-Open: release 1.1
-(saturating drop counters) is not signed off; what its
+Open: release 1.1 (saturating drop counters) is not signed off. What its
 ECO has and has not passed is in [runs/eco1.rst](runs/eco1.rst), and
-`signoff/pending` lists the ECO configurations' open items.
-`runs/signoff.csv` holds the row's figures of the first release build's
-`--record` run, but the top's are still those of an older run (setup
-0.43 ps), because neither build's top `--record` run ended. The top's
-sign-off run in `make signoff` passed its `record` check against them. The
+`signoff/pending` lists its open item, a fault of the tool. The
 specification's planned cell counts were not reached
 ([runs/cell_count.rst](runs/cell_count.rst)).
