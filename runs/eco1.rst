@@ -256,21 +256,124 @@ second release build's ``build/signoff/row``; ECO: the run above):
 The top's ECO made the same change as in the trial: 7 cells, 24 nets, 0
 markers on the touched nets after the second round, and its final
 report's search found no path that needed a Vt swap (FLW-1202: worst
-setup 10.3 ps at SS and hold 4.3 ps at FF, as in release 1.0.1). Before
-its sign-off run was stopped, ``lock``, ``size``, ``structure``,
-``design``, ``frozen``, ``parasitics``, ``electrical``, ``slack``,
-``corners``, ``grid``, ``lvs``, ``crossings`` and ``rtl`` had passed. The
-run could not have passed in this build in any case: ``levels`` needs the
-row's run to say PASS or OPEN, and ``record`` has no row for
-``sps_top-eco1``.
+setup 10.3 ps at SS and hold 4.3 ps at FF, as in release 1.0.1). Its
+sign-off run in this build was stopped at 22:50.
+
+Records and sign-off runs on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2026-12-26 the build folder above was used again, with the checkout at
+``8b828ed`` (no change to the ECO or its inputs)::
+
+   signoff run signoff/sps_row_eco1.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions -j 4 --out build/record/row_eco1
+   signoff run signoff/sps_top_eco1.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions -j 3 --out build/record/top_eco1
+   scripts/run_step.sh build/status-eco1 row_signoff signoff run signoff/sps_row_eco1.toml -j 4 --out build/signoff/row_eco1
+   signoff run signoff/sps_row_eco1.toml --release -j 3 --out build/release/row_eco1
+   signoff run signoff/sps_top_eco1.toml --record --only power -j 3 --out build/record/top_eco1_power
+   scripts/run_step.sh build/status-eco1 top_signoff signoff run signoff/sps_top_eco1.toml -j 6 --out build/signoff/top_eco1
+
+The two record runs name every check that carries a recorded figure, and
+wrote the 17 figures of each configuration. The top's first record run
+gave 5.30 mW, its own cells alone, because no run of the changed row on
+its GDS had ended when it started, so the rows were not counted. Its
+power was recorded again once the row's sign-off run had ended: 423.4 mW,
+as in release 1.0.1. Both sets are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - row sign-off (01:05 to 03:44)
+     - ``SIGNOFF FAIL sps_row-eco1 (not signed off): 28 passed; failed: record; open: equiv``
+   * - row ``--release`` (01:05 to 03:56)
+     - ``SIGNOFF FAIL sps_row-eco1 (not signed off): 28 passed; failed: equiv, record``
+   * - ``row_equiv_bdd``
+     - passed, every output of the remaining miter decided (8 s)
+   * - top own steps on the ECO databases (00:55 to 01:09)
+     - ``top_scan_shift`` (160 s), ``top_cell_shares`` (2 s) and
+       ``flat_timing`` (659 s, 0 limits missed) passed
+   * - top sign-off (02:56 to 05:05)
+     - ``SIGNOFF FAIL sps_top-eco1 (not signed off): 29 passed; failed: levels, record``
+   * - ``top_equiv_bdd``
+     - passed (1 s); the top's ``equiv`` had passed all 6 items
+   * - top ``--release`` (from 02:56)
+     - stopped at 04:12: it had started before the row's run ended, so it
+       could not count the rows (see below)
+
+In both row runs ``record`` passed all 19 figure items and failed on one
+item alone: the pending row ``sps_row-eco1:record`` was still in the
+file when the runs started, since ``signoff`` reads ``signoff/pending``
+at the start. The row was removed at 01:49, too late for these runs.
+``equiv`` leaves the same eight hash registers undecided, so the row's
+best verdict is ``SIGNOFF OPEN`` and, with ``--release``, ``SIGNOFF
+FAIL``. The row's figures equal those of the run before: setup +4.9 ps,
+hold +2.3 ps, IR 0.34%, 52.27 mW, and the ``frozen`` figures 0 moved, 0
+removed, 7 added, 24 rerouted.
+
+A top run takes the rows' power and the ``levels`` verdict from the row's
+run that it finds when it starts. The top's sign-off and ``--release``
+runs were started at 02:56, before the row's run had ended, to save
+time. They found no row run on the changed GDS, so their power counts
+the top's cells alone (5.30 mW), which fails ``record`` against
+423.4 mW, and ``levels`` cannot pass. ``make signoff`` starts the top's
+run after the row's (``signoff-eco1-top`` needs ``signoff-eco1-row``),
+so the clean build does not have this fault.
+
+Every other check of the top's run passed, among them ``equiv`` (6 of
+6), ``frozen`` (pins, outline, placement and clock tree unchanged; 7
+added, 24 rerouted, none moved, removed or resized), the goals (7 of 7),
+``drc`` (0 violations), ``slack`` (setup +10.3 ps, hold +4.3 ps),
+``mutants`` (86.7%, control 95%), ``coverage``, ``gatesim`` and ``lvs``.
+``record`` failed on ``power_mw`` alone (5.2992 against 423.42), and
+``levels`` with ``no run of its own has judged this GDS``. Its IR drop,
+0.87% on VDD, leaves out the rows' power and is not the ECO's figure.
+
+Top own steps on the ECO databases, against release 1.0.1's second build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - ECO 1
+   * - flat setup, worst (``func`` SS)
+     - +10.3 ps
+     - +10.3 ps
+   * - flat hold, worst (``func`` FF / ``shift`` FF)
+     - +4.3 ps / +5.2 ps
+     - +4.3 ps / +5.2 ps
+   * - flat instances
+     - 149,513
+     - 149,576 (7 more in each of the nine netlists)
+   * - report hop hold, worst (``u_row0`` into the top)
+     - +36.1 ps at SS, +26.6 ps at FF
+     - +36.2 ps at SS, +26.6 ps at FF
+   * - top hold-buffer share of cell area
+     - 6.95%
+     - 6.95% (136.8 of 1,968.3 um2)
+   * - top SLVT share of cells
+     - 13.95%
+     - 13.94% (1,703 of 12,214)
+   * - top scan chains
+     - 32,053 and 547 flops
+     - 32,053 and 547 flops
+
+The flat timing figures move by at most 0.5 ps (``func`` FF setup, 144.4
+to 143.9 ps). The top's sign-off setup and hold are +10.3 ps and +4.3 ps
+(record runs), as in release 1.0.1.
 
 Not done
 --------
 
-* ``--record`` runs of ``sps_row-eco1`` and ``sps_top-eco1``, and then
-  both ECO sign-off runs again. With the pending ``equiv`` row the best
-  verdict of the row is ``SIGNOFF OPEN``, so release 1.1 cannot be signed
-  off until the tool decides the hash registers.
-* The top's ECO sign-off and its own steps (scan shift, cell shares, flat
-  timing with the changed rows) in a clean build.
-* Release 1.1's hand-off (``make handoff``) and ``--release`` runs.
+* A clean ``make signoff`` of the current commit, whose row run starts
+  with the record rows gone from ``signoff/pending`` and whose top run
+  starts after the row's. With the pending ``equiv`` row the best
+  verdicts are ``SIGNOFF OPEN`` at both levels (the top's ``levels``
+  follows the row's verdict), so release 1.1 cannot be signed off until
+  the tool decides the hash registers.
+* The top's IR drop and power with the rows counted, and its
+  ``levels`` check, in that build.
+* Release 1.1's hand-off (``make handoff``) and ``--release`` runs of
+  both ECO configurations from that build. The row's ``--release`` run
+  above fails on ``equiv``, as any will while the tool row stands.
