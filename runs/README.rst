@@ -302,7 +302,7 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - row 0 (router and DRC)
      - row 17,143 placed cells (+7); top +7
    * - ECO 1, records and sign-off runs on the same build (``runs/eco1.rst``)
-     - ``--record`` of both ECO configurations; row ``SIGNOFF FAIL`` on a stale pending record row, ``equiv`` open (tool); top own steps pass; top sign-off 29 passed, failed on ``levels`` and ``record`` (power) because it started before the row's run ended and did not count the rows
+     - ``--record`` of both ECO configurations; row ``SIGNOFF FAIL`` on a stale pending record row, then ``SIGNOFF OPEN`` (29 passed, ``equiv`` open, tool); top own steps pass; top sign-off 29 passed, failed on ``levels`` and ``record`` (power) because it started before the row's run ended and did not count the rows
      - sign-off row +4.9, top +10.3; flat +10.3
      - sign-off row +2.3, top +4.3; flat +4.3
      - 

@@ -271,6 +271,7 @@ On 2026-12-26 the build folder above was used again, with the checkout at
    signoff run signoff/sps_row_eco1.toml --release -j 3 --out build/release/row_eco1
    signoff run signoff/sps_top_eco1.toml --record --only power -j 3 --out build/record/top_eco1_power
    scripts/run_step.sh build/status-eco1 top_signoff signoff run signoff/sps_top_eco1.toml -j 6 --out build/signoff/top_eco1
+   signoff run signoff/sps_row_eco1.toml -j 8 --out build/signoff/row_eco1_rerun
 
 The two record runs name every check that carries a recorded figure, and
 wrote the 17 figures of each configuration. The top's first record run
@@ -290,6 +291,9 @@ as in release 1.0.1. Both sets are in ``runs/signoff.csv``.
      - ``SIGNOFF FAIL sps_row-eco1 (not signed off): 28 passed; failed: equiv, record``
    * - ``row_equiv_bdd``
      - passed, every output of the remaining miter decided (8 s)
+   * - row sign-off again, with the record rows gone from
+       ``signoff/pending`` (04:12 to 05:30, ``--out build/signoff/row_eco1_rerun``)
+     - ``SIGNOFF OPEN sps_row-eco1 (not signed off): 29 passed; open: equiv``, ``record`` 19 of 19
    * - top own steps on the ECO databases (00:55 to 01:09)
      - ``top_scan_shift`` (160 s), ``top_cell_shares`` (2 s) and
        ``flat_timing`` (659 s, 0 limits missed) passed
@@ -306,8 +310,8 @@ item alone: the pending row ``sps_row-eco1:record`` was still in the
 file when the runs started, since ``signoff`` reads ``signoff/pending``
 at the start. The row was removed at 01:49, too late for these runs.
 ``equiv`` leaves the same eight hash registers undecided, so the row's
-best verdict is ``SIGNOFF OPEN`` and, with ``--release``, ``SIGNOFF
-FAIL``. The row's figures equal those of the run before: setup +4.9 ps,
+best verdict is ``SIGNOFF OPEN``, which the third run gave, and, with
+``--release``, ``SIGNOFF FAIL``. The row's figures equal those of the run before: setup +4.9 ps,
 hold +2.3 ps, IR 0.34%, 52.27 mW, and the ``frozen`` figures 0 moved, 0
 removed, 7 added, 24 rerouted.
 
@@ -366,9 +370,8 @@ to 143.9 ps). The top's sign-off setup and hold are +10.3 ps and +4.3 ps
 Not done
 --------
 
-* A clean ``make signoff`` of the current commit, whose row run starts
-  with the record rows gone from ``signoff/pending`` and whose top run
-  starts after the row's. With the pending ``equiv`` row the best
+* A clean ``make signoff`` of the current commit, whose top run starts
+  after the row's. With the pending ``equiv`` row the best
   verdicts are ``SIGNOFF OPEN`` at both levels (the top's ``levels``
   follows the row's verdict), so release 1.1 cannot be signed off until
   the tool decides the hash registers.

@@ -32,8 +32,9 @@ as a functional ECO on release 1.0.1's routed databases (`eco/`,
 is named as release 1.1 yet. Both ECO configurations now have recorded
 figures. On the changed row every check passes but `equiv`, which leaves
 eight untouched hash registers undecided: a fault of the tool that
-`signoff/pending` lists and a BDD check of the same miter settles. So the
-row's best verdict is `SIGNOFF OPEN`, and `--release` fails there. The
+`signoff/pending` lists and a BDD check of the same miter settles. The
+row's sign-off run gives `SIGNOFF OPEN sps_row-eco1: 29 passed; open:
+equiv`, and `--release` fails there. The
 top's own steps (scan shift, cell shares, flat timing with the changed
 rows) pass on the ECO databases. No top ECO sign-off run has counted the
 rows yet, and release 1.1's hand-off has not been written.
