@@ -17,6 +17,13 @@ from one fresh clone of that commit: the steps of ``make signoff``,
 levels gave ``SIGNOFF PASS``, with and without ``--release``
 (``runs/release.rst``, ``runs/handoff.rst``).
 
+Release 1.1 (commit ``5c92907``) is release 1.0.1 with two saturating drop
+counters, made by an ECO on its routed databases. Its pins, outline,
+placement and clock tree are release 1.0.1's, and its views come from
+``make handoff``. Where its figures differ from those below, the section
+on functional changes gives both. It is not signed off
+(see Open items).
+
 Outline and pins
 ----------------
 
@@ -439,6 +446,13 @@ one. The change then reconnects spares, and ``eco/run.sh`` can route the
 touched nets as it does now. Release 1.0.1 has none, so its next change
 after release 1.1 is all-layer too.
 
+Release 1.1's figures differ from release 1.0.1's only in these, each
+from the level's sign-off run on the ECO database: row setup +4.9 ps and
+hold +2.3 ps (release 1.0.1: +5.2 ps and +3.3 ps), 7 more placed cells
+in each row (17,143) and at the top (12,312), and the top's cell area
+(1,972.6 um2 against 1,971.9 um2). Top timing, IR drop, power, flat
+timing and the hold-buffer shares are the same to the figures given.
+
 What was run
 ------------
 
@@ -473,6 +487,9 @@ These figures are estimates:
 Open items
 ----------
 
-Release 1.1, in which the two drop counters hold at 0xFFFF, is made as a
-functional ECO on these databases and is not signed off
+Release 1.1 is not signed off. Every check passes at both levels but the
+row's ``equiv``, in which signoff 1.6d leaves eight row-hash registers
+that the ECO does not touch undecided, and the top's ``levels``, which
+follows the row's open verdict. ``signoff/pending`` lists it as a fault
+of the tool, and a BDD check of the same miter decides every output
 (``runs/eco1.rst``).

@@ -315,6 +315,13 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - unchanged
      - 0
      - as above
+   * - ECO 1, top sign-off with the rows counted, ``--release`` runs and ``make handoff`` on the same build (``runs/eco1.rst``, ``runs/handoff.rst``)
+     - top ``SIGNOFF OPEN`` (30 passed, ``levels`` open on the row's verdict); row ``--release`` fails on ``equiv`` alone (tool); top ``--release`` fails on ``levels`` alone; release 1.1's 57 views written
+     - sign-off row +4.9, top +10.3
+     - sign-off row +2.3, top +4.3
+     - 
+     - 0 at both levels
+     - top 12,312 placed cells, 1,972.6 um2
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

@@ -271,7 +271,7 @@ On 2026-12-26 the build folder above was used again, with the checkout at
    signoff run signoff/sps_row_eco1.toml --release -j 3 --out build/release/row_eco1
    signoff run signoff/sps_top_eco1.toml --record --only power -j 3 --out build/record/top_eco1_power
    scripts/run_step.sh build/status-eco1 top_signoff signoff run signoff/sps_top_eco1.toml -j 6 --out build/signoff/top_eco1
-   signoff run signoff/sps_row_eco1.toml -j 8 --out build/signoff/row_eco1_rerun
+   signoff run signoff/sps_row_eco1.toml -j 8 --out build/signoff/row_eco1_rerun   # later moved to build/signoff/row_eco1
 
 The two record runs name every check that carries a recorded figure, and
 wrote the 17 figures of each configuration. The top's first record run
@@ -367,16 +367,105 @@ The flat timing figures move by at most 0.5 ps (``func`` FF setup, 144.4
 to 143.9 ps). The top's sign-off setup and hold are +10.3 ps and +4.3 ps
 (record runs), as in release 1.0.1.
 
+Top sign-off with the rows counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Later on 2026-12-26 the same build folder was used with the checkout at
+``5c92907``. Between ``3525729`` and it only the records,
+``signoff/pending``, the hand-off targets and the rule that keeps a kept
+GDS changed, and the databases are built from none of them. The row's third run was moved to
+``build/signoff/row_eco1``, where ``make signoff`` and ``make handoff``
+look for it, and the two runs that had failed on the stale record row
+and the missing row run went to ``build/signoff-superseded``. The row's
+run then was the only one on the changed row's GDS (sha256
+``5972d856a954``). These ran side by side, the hand-off once the top's
+sign-off had ended::
+
+   signoff run signoff/sps_top_eco1.toml -j 6 --out build/signoff/top_eco1
+   signoff run signoff/sps_row_eco1.toml --release -j 4 --out build/release/row_eco1
+   signoff run signoff/sps_top_eco1.toml --release -j 4 --out build/release/top_eco1
+   make handoff FLOW_CORES=8 HANDOFF_JOBS=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - top sign-off (07:11 to 09:25)
+     - ``SIGNOFF OPEN sps_top-eco1 (not signed off): 30 passed; open: levels``
+   * - row ``--release`` (07:11 to 09:49)
+     - ``SIGNOFF FAIL sps_row-eco1 (not signed off): 29 passed; failed: equiv``
+   * - top ``--release`` (07:12 to 10:34)
+     - ``SIGNOFF FAIL sps_top-eco1 (not signed off): 30 passed; failed: levels``
+   * - ``make handoff`` (09:27 to 09:43)
+     - 57 views in 858 s, every hand-off check passed (``runs/handoff.rst``)
+
+The top's run counted each row with the 52.27 mW of the row's run, and
+its ``record`` passed all 19 figures. ``levels`` is open with
+``build/signoff/row_eco1/report.json says OPEN``, since the row's verdict
+is open on the ``equiv`` tool row. ``signoff`` carries an open block into
+the top's verdict without a row of the top's own, so ``signoff/pending``
+needs none. ``equiv`` passed all 6 items at the top, ``frozen`` found 0
+changes to pins, outline, placement and clock tree, the goals passed 7 of
+7 and ``drc`` found 0 violations. The row's ``--release`` run tried the
+tool row again: ``equiv`` ran 3,019 s and left the same eight
+``u_pipe.index_cell`` registers undecided, and every other check passed,
+``record`` 19 of 19 among them. The top's ``--release`` run passed every
+check but ``levels``, which ``--release`` fails on the row's open
+verdict, with the figures of the top's sign-off run.
+
+Top before and after, each from its sign-off run (release 1.0.1: the
+second release build's ``build/signoff/top``; ECO: the run above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - ECO 1
+   * - setup, worst of every mode and corner
+     - +10.3 ps (func, SS)
+     - +10.3 ps (func, SS)
+   * - hold, worst of every mode and corner
+     - +4.3 ps (FF)
+     - +4.3 ps (FF)
+   * - IR drop, VDD and VSS, rows at their own power
+     - 1.0083% and 1.0096%
+     - 1.0083% and 1.0096%
+   * - power, workload at TT, rows counted
+     - 423.42 mW
+     - 423.42 mW
+   * - placed cells
+     - 12,305
+     - 12,312
+   * - cell area
+     - 1,971.9 um2
+     - 1,972.6 um2
+   * - wire length
+     - 163,321 um
+     - 163,421 um
+   * - clock latency and skew at the top's registers (``clock_latency_ns``, ``clock_skew_ns``)
+     - 403.4 ps, 33.5 ps
+     - 403.4 ps, 33.5 ps
+   * - DRC violations (259 windows)
+     - 0
+     - 0
+
+The hand-off read the same databases: the sha256 of both ECO GDS and
+ODB files were the same before and after it, and its flat timing report
+gave the ``FIGURE`` lines of the ``flat_timing`` step above, apart from
+the session times.
+
 Not done
 --------
 
-* A clean ``make signoff`` of the current commit, whose top run starts
-  after the row's. With the pending ``equiv`` row the best
-  verdicts are ``SIGNOFF OPEN`` at both levels (the top's ``levels``
-  follows the row's verdict), so release 1.1 cannot be signed off until
-  the tool decides the hash registers.
-* The top's IR drop and power with the rows counted, and its
-  ``levels`` check, in that build.
-* Release 1.1's hand-off (``make handoff``) and ``--release`` runs of
-  both ECO configurations from that build. The row's ``--release`` run
-  above fails on ``equiv``, as any will while the tool row stands.
+* SIGNOFF PASS of either ECO configuration. The row's ``equiv`` leaves
+  eight untouched hash registers undecided in signoff 1.6d (tool row in
+  ``signoff/pending``, retried in the row's ``--release`` run above), so
+  the row's best verdict is ``SIGNOFF OPEN``, the top's ``levels``
+  follows it, and ``--release`` fails at both levels.
+* One ``make signoff`` from a clean checkout of the current commit, start
+  to end. The clean build above ran it at ``3525729`` (flow, ECO and the
+  row's steps), and its sign-off runs were made again by hand on the same
+  build after the record rows were added. Going by the stage times of
+  that build, a whole run takes about seven hours on this machine.

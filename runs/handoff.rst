@@ -1,6 +1,74 @@
 Hand-off views
 ==============
 
+Release 1.1
+-----------
+
+The views of release 1.1 were written by ``make handoff FLOW_CORES=8
+HANDOFF_JOBS=4`` on the ECO build of ``runs/eco1.rst``, with the checkout
+at ``5c92907``, on 2026-12-26 from 09:27 to 09:43 UTC. Both levels of
+release 1.0.1 and both ECO stages were up to date by their stamps
+(``row-final: final stage kept``), so the hand-off read the ECO
+databases that the sign-off runs ``build/signoff/row_eco1`` and
+``build/signoff/top_eco1`` had judged. The sha256 of both ECO GDS and
+ODB files were the same before and after. The top's ``--release`` run
+shared the machine::
+
+   handoff: inputs: build/eco1/flow/sps_row/results/asap7/sps_row/base, build/eco1/flow/sps_top/results/asap7/sps_top/base, runs build/signoff/row_eco1 and build/signoff/top_eco1
+   handoff: ir: sps_row from build/signoff/row_eco1: drop/VDD 0.27329 %, drop/VSS 0.33557 %
+   handoff: ir: sps_top from build/signoff/top_eco1: drop/VDD 1.0083 %, drop/VSS 1.0096 %
+   handoff: sdc_check_sps_row_func: setup worst slack 4.9 ps
+   handoff: sdc_check_sps_row_func: hold worst slack 6.0 ps
+   handoff: sdc_check_sps_row_func: 37 slacks agree with build/handoff/sps_row/timing/func_SS.rpt within 0.25 ps
+   handoff: check_views: sps_row: abstract, 3 models, parasitics and netlists agree with 268 pins; clock-to-output slow 291.3 ps, typ 219.4 ps, fast 178.2 ps
+   handoff: check_views: sps_top: abstract, 3 models, parasitics and netlists agree with 318 pins; clock-to-output slow 613.3 ps, typ 449.7 ps, fast 355.8 ps
+   handoff: sdc_check_sps_top_func: setup worst slack 10.3 ps
+   handoff: sdc_check_sps_top_func: hold worst slack 16.7 ps
+   handoff: sdc_check_sps_top_func: 44 slacks agree with build/handoff/sps_top/timing/func_SS.rpt within 0.25 ps
+   handoff: manifest: 57 files, 274382746 bytes, in build/handoff/MANIFEST
+   handoff: views written in 858 s
+
+The same 57 files were written as for release 1.0.1. Each Liberty model
+of the row gives the fast corner its own clock-to-output, since every
+corner is written in a session of its own. Against release 1.0.1, 33 files
+differ in size: every netlist, SPEF, GDS and timing report, both IR
+summaries (the run folders' names), the standalone SDC files (their
+source path), and the flat timing reports with two of their SDC files. The Liberty models and abstracts have
+release 1.0.1's sizes, except the row's typical model, one byte shorter.
+The header and worst slack of each timing report, and both IR summaries,
+are in ``runs/handoff_1.1_excerpts.txt``, written by
+``runs/handoff_excerpts.sh``, which wrote ``runs/handoff_excerpts.txt``
+again from release 1.0.1's hand-off with only its first line changed. The
+script stops on a missing report or on a report section without a slack
+line, as it did on a copy with the slack lines of one report deleted.
+Against the sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off run
+     - hand-off run
+   * - row setup and hold, ``func`` SS
+     - +4.9 ps, +6.0 ps
+     - +4.9 ps, +5.9 ps
+   * - top setup and hold, ``func`` SS
+     - +10.3 ps, +16.7 ps
+     - +10.3 ps, +16.7 ps
+   * - top hold, ``func`` FF
+     - +4.3 ps
+     - +4.3 ps
+   * - flat timing ``FIGURE`` lines
+     - ``build/flat_eco1`` (``flat_timing`` step)
+     - the same, apart from the session times
+
+The rest of this record is release 1.0.1's hand-off. Its notes on the
+standalone SDC, the checks seen to fail on bad inputs and what was not
+checked hold for release 1.1's as well.
+
+Release 1.0.1
+-------------
+
 The views of release 1.0.1 were written by ``make handoff FLOW_CORES=4``
 in the clone of commit ``2d6fced`` that gave ``SIGNOFF PASS`` at both
 levels, with and without ``--release`` (the second build of
@@ -38,7 +106,7 @@ The SPEF files are a fresh extraction with the kit's rules. The kit has
 one set of rules, so the three corners hold the same parasitics.
 
 Views
------
+~~~~~
 
 The listing is ``build/handoff/MANIFEST`` of the second build's run, which also gives the
 sha256 and date of every source.
@@ -115,7 +183,7 @@ more since the flat timing script judges worst slack against its limit
 files have the sizes of release 1.0's.
 
 Against the release sign-off
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0.1, ``build/signoff/row`` and ``top`` against the hand-off's
 own timing reports:
@@ -137,7 +205,7 @@ own timing reports:
      - +247.3 ps, +16.7 ps
 
 Standalone SDC
---------------
+~~~~~~~~~~~~~~
 
 The first translation wrote each port delay as the budget plus the mean
 arrival. Timed against the project SDC at SS, 36 of the row's 37 slacks
@@ -169,7 +237,7 @@ gives the mean in a comment, and every slack agrees within 0.25 ps.
      - 7.9 ps
 
 Checks seen to fail
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Each check of the hand-off was run once on a bad input:
 
@@ -198,7 +266,7 @@ Each check of the hand-off was run once on a bad input:
      - ``3 slacks differ``
 
 Not checked
------------
+~~~~~~~~~~~
 
 Hold at FF was not timed with the standalone SDCs, whose numbers are those
 of SS. The models were not used in a chip-level run, and the netlist with

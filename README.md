@@ -8,6 +8,8 @@ superspreader. It is built in ASAP7 as one top level (`sps_top`) and one
 hardened row partition (`sps_row`) placed eight times, with 112 register-file
 macros in all.
 
+![Routed top level: eight row partitions around the spine](runs/sps_top_route.png)
+
 Release 1.0.1 is commit `2d6fced`. Both levels are **signed off** in one
 build of that commit, from a fresh clone with an empty build folder and
 the locked limits beside it. The steps of `make signoff` gave
@@ -26,20 +28,37 @@ top's ECO stage, which gives 13 hold buffers their LVT twin without
 touching the routing and closes release 1.0's 2.7 ps setup miss
 ([runs/top_route.rst](runs/top_route.rst)).
 
-Release 1.1, in which the two drop counters hold at 0xFFFF, is being made
-as a functional ECO on release 1.0.1's routed databases (`eco/`,
-[runs/eco1.rst](runs/eco1.rst)). It is **not signed off**, and no commit
-is named as release 1.1 yet. Both ECO configurations now have recorded
-figures. On the changed row every check passes but `equiv`, which leaves
-eight untouched hash registers undecided: a fault of the tool that
-`signoff/pending` lists and a BDD check of the same miter settles. The
-row's sign-off run gives `SIGNOFF OPEN sps_row-eco1: 29 passed; open:
-equiv`, and `--release` fails there. The
-top's own steps (scan shift, cell shares, flat timing with the changed
-rows) pass on the ECO databases. No top ECO sign-off run has counted the
-rows yet, and release 1.1's hand-off has not been written.
+Release 1.1 is commit `5c92907`. Its two drop counters, `DROPPED` in
+each row and `TDROP` at the top, hold at 0xFFFF until a reset, where
+release 1.0.1's wrap. Nothing else changes at the ports or registers. The
+change is a functional ECO on release 1.0.1's routed databases (`eco/`,
+[runs/eco1.rst](runs/eco1.rst)): 7 cells added and 24 nets routed again
+at each level, no cell moved or removed, pins, outline and clock tree
+unchanged. Release 1.1 is **not signed off**. In signoff 1.6d the row's
+`equiv` leaves eight untouched hash registers undecided, a fault of the
+tool that `signoff/pending` lists and a BDD check of the same miter
+settles. Every other check passes at both levels: the row gives
+`SIGNOFF OPEN sps_row-eco1: 29 passed; open: equiv`, the top
+`SIGNOFF OPEN sps_top-eco1: 30 passed; open: levels` (the row's open
+verdict), and `--release` fails on those items alone. The own steps pass
+on the ECO databases, and `make handoff` wrote release 1.1's views from
+them ([runs/handoff.rst](runs/handoff.rst)). The databases were built by
+`make signoff` from a clean checkout of `3525729`. Its design files, ECO
+scripts and sign-off configurations equal those of `5c92907`, whose
+other changes are the hand-off targets, the records and a rule that keeps
+a signed-off GDS as it is. The sign-off runs, the hand-off and the
+`--release` runs were made on that build. Release 1.1's figures are
+release 1.0.1's within 0.3 ps of setup and 1 ps of hold:
 
-![Routed top level: eight row partitions around the spine](runs/sps_top_route.png)
+| figure | release 1.0.1 | release 1.1 | run |
+|---|---|---|---|
+| row setup and hold, worst mode and corner | +5.2 ps, +3.3 ps | +4.9 ps, +2.3 ps | row sign-off runs |
+| top setup and hold | +10.3 ps, +4.3 ps | +10.3 ps, +4.3 ps | top sign-off runs |
+| IR drop, row and top (worst rail) | 0.34%, 1.010% | 0.34%, 1.010% | both sign-off runs |
+| block power, workload at TT | 423.4 mW | 423.4 mW | top sign-off runs |
+| placed cells, row and top | 17,136 and 12,305 | 17,143 and 12,312 | both sign-off runs |
+| hold buffers, row and top | 5.07%, 6.95% | 5.07%, 6.95% | `scripts/cell_shares.tcl` |
+| flat setup and hold | +10.3 ps, +4.3 ps | +10.3 ps, +4.3 ps | flat timing |
 
 ## Targets and measured results
 
@@ -167,8 +186,9 @@ hand-off views written from the same build
 `runs/signoff.csv`, and the integration notes
 ([doc/integration.rst](doc/integration.rst)).
 
-Open: release 1.1 (saturating drop counters) is not signed off. What its
-ECO has and has not passed is in [runs/eco1.rst](runs/eco1.rst), and
-`signoff/pending` lists its open item, a fault of the tool. The
+Open: release 1.1 (saturating drop counters) is not signed off, because
+the row's `equiv` check cannot decide eight hash registers that the ECO
+does not touch (a fault of the tool, listed in `signoff/pending`). What
+its ECO has and has not passed is in [runs/eco1.rst](runs/eco1.rst). The
 specification's planned cell counts were not reached
 ([runs/cell_count.rst](runs/cell_count.rst)).
