@@ -56,6 +56,13 @@ for directory in ${setting[VERILOG_INCLUDE_DIRS]:-}; do
 done
 inputs[synth]+=" $(with_sources "${setting[SDC_FILE]:?no SDC_FILE in $config}")"
 inputs[synth]+=" ${setting[ADDITIONAL_LEFS]:-} ${setting[ADDITIONAL_LIBS]:-}"
+if [[ -n ${setting[SYNTH_SCRIPT]:-} ]]; then
+  inputs[synth]+=" ${setting[SYNTH_SCRIPT]}"
+  for script in $(grep -o 'synth_[a-z_]*\.tcl' "${setting[SYNTH_SCRIPT]}" | sort -u); do
+    script=$(dirname "${setting[SYNTH_SCRIPT]}")/$script
+    if [[ -f $script ]]; then inputs[synth]+=" $script"; fi
+  done
+fi
 inputs[synth]+=" ${setting[SLOW_LIB_FILES]:-} ${setting[FAST_LIB_FILES]:-} ${setting[TYP_LIB_FILES]:-}"
 inputs[synth]+=" $(find "$flow_home/Makefile" "$flow_home/scripts" "$flow_home/platforms/$platform" -maxdepth 1 -type f)"
 tools=$(openroad -version && yosys -V && klayout -v) || fail "a flow tool does not start"

@@ -30,6 +30,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ROW_VIEWS)/sps_row_fast.lib
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
+# Each unit below the level's top module is mapped on its own and the level
+# is flattened after mapping, so that a change in one unit leaves the gates
+# of every other unit as they were.
+export SYNTH_SCRIPT = flow/scripts/synth_units.tcl
 
 # Floorplan
 # Cell area of the first synthesis, scan flops counted; the spine follows from it.
