@@ -113,7 +113,10 @@ if {[regexp -line {^.*Resizing cell port.*$} $text line]} {
   error "synth_units: a unit's ports differ from its instance: $line"
 }
 flatten -noscopeinfo
-opt_clean
+
+# Merge the units' port wires into the nets that they join
+# Left as aliases, they would each take a buffer below.
+opt_clean -purge
 
 # Buffer the level's pass-through wires
 if { $::env(SYNTH_INSBUF) } {
