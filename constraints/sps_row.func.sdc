@@ -90,7 +90,11 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[1]}]
 set_max_delay -ignore_clock_latency 833 -from [get_ports row_id*]
 
 # Drop hold on the static strap, which never changes
-set_false_path -hold -from [get_ports row_id*]
+# The flow keeps it (flow.sdc sets ::sps_flow), because shift mode times the
+# strap into its scan flops' D pins with no input delay.
+if {![info exists ::sps_flow]} {
+  set_false_path -hold -from [get_ports row_id*]
+}
 
 # Crossings between clk and ring_clk
 # Configuration and status cross through four-phase handshakes with

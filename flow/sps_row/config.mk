@@ -68,3 +68,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 # Hold inside the row reads up to 6 ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
+# Sign-off read the chain_in_valid paths 6.1 ps below the flow's last
+# estimate, so repair keeps 15 ps in hand.
+export SETUP_SLACK_MARGIN = 15
