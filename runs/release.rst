@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``5c92907``. Its two drop counters, ``DROPPED`` in
+each row and ``TDROP`` at the top, hold at 0xFFFF until a reset, where
+release 1.0.1's wrap. Nothing else changes at the ports or registers. The
+change is a functional ECO on release 1.0.1's routed databases (``eco/``
+at that commit, ``runs/eco1.rst``): 7 cells added and 24 nets routed again
+at each level, no cell moved or removed, pins, outline and clock tree
+unchanged. To build it, check out the commit and run ``make signoff`` and
+``make handoff``.
+
+Release 1.1 is not signed off. In signoff 1.6d the row's ``equiv`` leaves
+eight untouched hash registers undecided, a fault of the tool that
+``signoff/pending`` listed at that commit and that a BDD check of the same
+miter settles. Every other check passed at both levels: the row gave
+``SIGNOFF OPEN sps_row-eco1: 29 passed; open: equiv``, the top
+``SIGNOFF OPEN sps_top-eco1: 30 passed; open: levels`` (the row's open
+verdict), and ``--release`` failed on those items alone. The own steps
+passed on the ECO databases, and ``make handoff`` wrote the views from
+them (``runs/handoff.rst``). The databases were built by ``make signoff``
+from a clean checkout of ``3525729``, whose design files, ECO scripts and
+sign-off configurations equal those of ``5c92907``. The sign-off runs, the
+hand-off and the ``--release`` runs were made on that build. A whole
+``make signoff`` of ``5c92907`` from start to end was not run.
+
+.. list-table:: Release 1.1 against release 1.0.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1
+     - run
+   * - row setup and hold, worst mode and corner
+     - +5.2 ps, +3.3 ps
+     - +4.9 ps, +2.3 ps
+     - row sign-off runs
+   * - top setup and hold
+     - +10.3 ps, +4.3 ps
+     - +10.3 ps, +4.3 ps
+     - top sign-off runs
+   * - IR drop, row and top (worst rail)
+     - 0.34%, 1.010%
+     - 0.34%, 1.010%
+     - both sign-off runs
+   * - block power, workload at TT
+     - 423.4 mW
+     - 423.4 mW
+     - top sign-off runs
+   * - placed cells, row and top
+     - 17,136 and 12,305
+     - 17,143 and 12,312
+     - both sign-off runs
+   * - hold buffers, row and top
+     - 5.07%, 6.95%
+     - 5.07%, 6.95%
+     - ``scripts/cell_shares.tcl``
+   * - flat setup and hold
+     - +10.3 ps, +4.3 ps
+     - +10.3 ps, +4.3 ps
+     - flat timing
+
 Release 1.0.1
 -------------
 

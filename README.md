@@ -10,55 +10,16 @@ macros in all.
 
 ![Routed top level: eight row partitions around the spine](runs/sps_top_route.png)
 
-Release 1.0.1 is commit `2d6fced`. Both levels are **signed off** in one
-build of that commit, from a fresh clone with an empty build folder and
-the locked limits beside it. The steps of `make signoff` gave
-`SIGNOFF PASS sps_row` and `SIGNOFF PASS sps_top` with `lock` judged, and
-every own check passed (scan shift through every chain, the four-state
-run, the hold-buffer and SLVT shares, and flat timing with 0 limits
-missed). `signoff run --release` gave `SIGNOFF PASS` at both levels,
-`make handoff` of that commit (now `make handoff-1.0.1`) wrote the
-hand-off views from the same build, and `runs/signoff.csv` holds the
-figures of its `--record` runs ([runs/release.rst](runs/release.rst),
-[runs/handoff.rst](runs/handoff.rst)). An earlier build of the same
-commit gave the same verdicts, the same row database byte for byte and
-the same figures, but its top `--release` run was cut off by a machine
-stop. Release 1.0.1 differs from release 1.0 (commit `cb1c8d8`) in the
-top's ECO stage, which gives 13 hold buffers their LVT twin without
-touching the routing and closes release 1.0's 2.7 ps setup miss
-([runs/top_route.rst](runs/top_route.rst)).
+| release | commit | what changed | sign-off | record |
+|---|---|---|---|---|
+| 1.0 | `cb1c8d8` | first build from the frozen outline | not signed off: top setup -2.7 ps on one path | [runs/release.rst](runs/release.rst) |
+| 1.0.1 | `2d6fced` | top ECO stage: 13 hold buffers take their LVT twin | **signed off**: `SIGNOFF PASS` at both levels, with `--release` and `lock` judged, in one clean build | [runs/release.rst](runs/release.rst), [runs/handoff.rst](runs/handoff.rst) |
+| 1.1 | `5c92907` | `DROPPED` and `TDROP` saturate, by an all-layer ECO on 1.0.1's databases | not signed off: the row's `equiv` leaves eight untouched hash registers undecided (a fault of signoff 1.6d) | [runs/eco1.rst](runs/eco1.rst), [runs/release.rst](runs/release.rst) |
+| 1.2 | this commit | new base: saturating counters in the RTL, synthesis unit by unit, spare cells at both levels | not built yet | [runs/release.rst](runs/release.rst) |
 
-Release 1.1 is commit `5c92907`. Its two drop counters, `DROPPED` in
-each row and `TDROP` at the top, hold at 0xFFFF until a reset, where
-release 1.0.1's wrap. Nothing else changes at the ports or registers. The
-change is a functional ECO on release 1.0.1's routed databases (`eco/`,
-[runs/eco1.rst](runs/eco1.rst)): 7 cells added and 24 nets routed again
-at each level, no cell moved or removed, pins, outline and clock tree
-unchanged. Release 1.1 is **not signed off**. In signoff 1.6d the row's
-`equiv` leaves eight untouched hash registers undecided, a fault of the
-tool that `signoff/pending` lists and a BDD check of the same miter
-settles. Every other check passes at both levels: the row gives
-`SIGNOFF OPEN sps_row-eco1: 29 passed; open: equiv`, the top
-`SIGNOFF OPEN sps_top-eco1: 30 passed; open: levels` (the row's open
-verdict), and `--release` fails on those items alone. The own steps pass
-on the ECO databases, and `make handoff` wrote release 1.1's views from
-them ([runs/handoff.rst](runs/handoff.rst)). The databases were built by
-`make signoff` from a clean checkout of `3525729`. Its design files, ECO
-scripts and sign-off configurations equal those of `5c92907`, whose
-other changes are the hand-off targets, the records and a rule that keeps
-a signed-off GDS as it is. The sign-off runs, the hand-off and the
-`--release` runs were made on that build. Release 1.1's figures are
-release 1.0.1's within 0.3 ps of setup and 1 ps of hold:
-
-| figure | release 1.0.1 | release 1.1 | run |
-|---|---|---|---|
-| row setup and hold, worst mode and corner | +5.2 ps, +3.3 ps | +4.9 ps, +2.3 ps | row sign-off runs |
-| top setup and hold | +10.3 ps, +4.3 ps | +10.3 ps, +4.3 ps | top sign-off runs |
-| IR drop, row and top (worst rail) | 0.34%, 1.010% | 0.34%, 1.010% | both sign-off runs |
-| block power, workload at TT | 423.4 mW | 423.4 mW | top sign-off runs |
-| placed cells, row and top | 17,136 and 12,305 | 17,143 and 12,312 | both sign-off runs |
-| hold buffers, row and top | 5.07%, 6.95% | 5.07%, 6.95% | `scripts/cell_shares.tcl` |
-| flat setup and hold | +10.3 ps, +4.3 ps | +10.3 ps, +4.3 ps | flat timing |
+Each release builds from its own commit with `make signoff` and
+`make handoff` (see [runs/release.rst](runs/release.rst)). The targets
+below are those of release 1.0.1, the newest signed-off release.
 
 ## Targets and measured results
 
