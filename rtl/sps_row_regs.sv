@@ -163,7 +163,8 @@ module sps_row_regs #(
       if (posted) begin
         posted_count <= posted_count + 16'd1;
       end
-      if (dropped) begin
+      // Hold the drop count at its top value, so that a wrap never hides a loss
+      if (dropped && dropped_count != 16'hFFFF) begin
         dropped_count <= dropped_count + 16'd1;
       end
     end

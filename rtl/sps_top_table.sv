@@ -308,10 +308,11 @@ module sps_top_table #(
     end
   end
 
+  // Hold the drop count at its top value, so that a wrap never hides a loss
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped_count <= '0;
-    end else if (table_drop) begin
+    end else if (table_drop && dropped_count != 16'hFFFF) begin
       dropped_count <= dropped_count + 16'd1;
     end
   end
