@@ -33,6 +33,9 @@ LAUNCH_SEQUENCE_RESET = 0x80
 # without the entry that leaves at the same edge.
 FIFO_COUNT_BEFORE_POP = True
 
+# Drop counters stop here until a reset
+DROP_LIMIT = 0xFFFF
+
 # Configuration defaults
 DEFAULT_THRESHOLD = 16
 DEFAULT_REPORT_ENABLE = 1
@@ -283,7 +286,7 @@ class Row:
                         self.fifo.append(report[1:])
                         self.posted = (self.posted + 1) & 0xFFFF
                     else:
-                        self.dropped = (self.dropped + 1) & 0xFFFF
+                        self.dropped = min(self.dropped + 1, DROP_LIMIT)
                 elif count == 0:
                     self.fifo.append(report[1:])
                     self.posted = (self.posted + 1) & 0xFFFF
@@ -425,7 +428,7 @@ class Engine:
                 return
         choice = self._choose_entry()
         if choice is None:
-            self.table_drops = (self.table_drops + 1) & 0xFFFF
+            self.table_drops = min(self.table_drops + 1, DROP_LIMIT)
             self._note("table drop key %016x row %d" % (key, row))
             return
         if table[choice][0] != FREE:
