@@ -309,8 +309,7 @@ Top registers (node 0)
      - ``TDROP``
      - R, snapshot
      -
-     - reports dropped by a full table, 16 bits, wraps in release 1.0.1
-       and holds at 0xFFFF in release 1.1
+     - reports dropped by a full table, 16 bits, saturates at 0xFFFF
    * - 0x17
      - ``EPOCHS``
      - R, snapshot
@@ -374,15 +373,15 @@ Row registers (node 1 + ``row_id``)
      - ``DROPPED``
      - R, snapshot
      -
-     - first reports dropped at a full FIFO, 16 bits, wraps in release
-       1.0.1 and holds at 0xFFFF in release 1.1
+     - first reports dropped at a full FIFO, 16 bits, saturates at
+       0xFFFF
 
-In release 1.0.1 every status counter wraps, the two drop counters
-(``TDROP`` and ``DROPPED``) included. In release 1.1, made by a functional
-ECO, a drop counter that reaches 0xFFFF holds there until ``rst_n`` clears
-it, and a read of 0xFFFF then means 65,535 or more drops. ``ring_rst_n``
-alone and an epoch change leave it as it is. Every other counter wraps in
-both releases, ``HDR`` and ``APPLIED`` at 32 bits and the rest at 16 bits.
+The two drop counters (``TDROP`` and ``DROPPED``) saturate at their
+all-ones value. A drop counter that reaches 0xFFFF holds there until
+``rst_n`` clears it, and a read of 0xFFFF means 65,535 or more drops.
+``ring_rst_n`` alone and an epoch change leave it as it is. Every other
+counter wraps, ``HDR`` and ``APPLIED`` at 32 bits and the rest at 16 bits.
+In release 1.0.1 the drop counters wrap too.
 
 Snapshot registers read zero until the first sample after a reset of
 either domain has completed, and while a sample is in progress

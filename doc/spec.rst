@@ -539,13 +539,14 @@ acknowledge has been seen in the ring domain.
 Status counters
 ---------------
 
-In release 1.0.1 every status counter wraps. The two drop counters, the
-row's ``DROPPED`` and the table's ``TDROP``, are 16 bits and wrap like the
-others. In release 1.1, made by a functional ECO, each drop counter holds
-at 0xFFFF once it reaches that value, until ``rst_n`` clears it, so a wrap
-can no longer hide a loss. A read of 0xFFFF then means 65,535 or more
-drops. Every other counter wraps in both releases. The addresses and
-widths are in ``interface.rst``.
+The two drop counters, the row's ``DROPPED`` and the table's ``TDROP``,
+are 16 bits and saturate at their all-ones value (0xFFFF). A drop counter
+that reaches 0xFFFF holds there until ``rst_n`` clears it, so a wrap can
+never hide a loss. When you read 0xFFFF, 65,535 or more reports were
+dropped. Every other status counter wraps. The addresses and widths are in
+``interface.rst``.
+
+Note that in release 1.0.1 the drop counters wrap like the others.
 
 Configuration ring
 ------------------
