@@ -39,7 +39,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=same_cell", "+test=epoch", "+test=scrub_rate", "+test=table", "+test=stall", "+test=burst", "+test=launch_lock", "+test=resets +seed=1", "+test=ring", "+test=resets +seed=2"]
+    "plusargs": ["+test=workload", "+test=same_cell", "+test=epoch", "+test=scrub_rate", "+test=table", "+test=stall", "+test=burst", "+test=launch_lock", "+test=resets +seed=1", "+test=ring", "+test=resets +seed=2", "+test=drop_saturate"]
   },
   "spec": "doc/spec.rst",
   "model": "model/sps_model.py",
