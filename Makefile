@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 BUILD ?= build
 
 .PHONY: all test ci ci-function-top ci-function-row ci-flow model-test cases cases-check elab-check \
-        fourstate bench bench-row bench-top bench-mutants coverage-top early early-row early-top early-top-placed \
+        fourstate bench bench-row bench-top bench-mutants drop-saturate-base coverage-top early early-row early-top early-top-placed \
         floorplan-check place signoff flat-timing scan-shift scan-shift-row scan-shift-top scan-shift-bad \
         cell-shares cell-shares-bad clean
 
@@ -46,6 +46,11 @@ bench-top:
 # Bench and mutants of the top in one run
 bench-mutants:
 	$(SIGNOFF) run signoff/sps_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mutants_top
+
+# drop_saturate must fail the bench on a copy with release 1.0.1's wrapping counters
+drop-saturate-base:
+	OUT=$(BUILD)/drop_saturate_base RUN=$(BUILD)/signoff/drop_saturate_base SIGNOFF=$(SIGNOFF) \
+	  SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/drop_saturate_base.sh
 
 # Coverage of the top on its own, run in the row's lane so that the top's lane keeps its length
 coverage-top:

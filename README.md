@@ -132,6 +132,7 @@ Other targets:
 | `make cell-shares`, `cell-shares-bad` | hold-buffer and SLVT shares of the routed levels, and the check's bad inputs |
 | `make -f flow/flow.mk row-final`, `top-final` | a level through its clock tree, routing and GDS |
 | `make test` | checks that need no layout |
+| `make drop-saturate-base` | the bench through `signoff` on a copy with release 1.0.1's wrapping counters (`tests/cases/wrapping_counters.patch`); passes only when `drop_saturate` alone fails |
 | `make place` | both levels through placement, floorplan checks, early sign-off |
 | `make scan-shift-row`, `scan-shift-top` | scan shift simulation of every chain (set `SCAN_ROW_ODB`, `SCAN_TOP_ODB`) |
 | `make flat-timing` | flat timing of both levels with each level's SPEF |
@@ -170,6 +171,13 @@ because the ungated clocks made the register files 117.5 of the row's
 127.4 mW ([runs/row_clock_gates.rst](runs/row_clock_gates.rst)). Any
 further RTL change needs a reason from a report, a review or a failing
 test, written in its commit message.
+
+Release 1.1's saturating drop counters were then taken into `rtl/` from
+`eco/eco1/1-rtl.patch`, with the model's tests and the `drop_saturate`
+bench run from the other two patches, so that the next release starts
+from them. Note that the flow now builds the saturating counters, and the
+`eco1` targets, which apply the same patches again, need the tree before
+that change.
 
 ## Closed and open
 
