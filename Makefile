@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 BUILD ?= build
 
 .PHONY: all test ci ci-function-top ci-function-row ci-flow model-test cases cases-check elab-check \
-        fourstate bench bench-row bench-top bench-mutants drop-saturate-base coverage-top early early-row early-top early-top-placed \
+        fourstate bench bench-row bench-top bench-mutants drop-mutants drop-saturate-base coverage-top early early-row early-top early-top-placed \
         floorplan-check place signoff flat-timing scan-shift scan-shift-row scan-shift-top scan-shift-bad \
         cell-shares cell-shares-bad clean
 
@@ -46,6 +46,12 @@ bench-top:
 # Bench and mutants of the top in one run
 bench-mutants:
 	$(SIGNOFF) run signoff/sps_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mutants_top
+
+# Hand-written mutants of the drop counters' hold conditions, each against drop_saturate
+# The mutants check of signoff draws its own sample and cannot be pointed at
+# these two lines, so they are run here.
+drop-mutants:
+	OUT=$(BUILD)/drop_mutants scripts/drop_mutants.sh
 
 # drop_saturate must fail the bench on a copy with release 1.0.1's wrapping counters
 drop-saturate-base:
@@ -176,6 +182,7 @@ ci-function-top: model-test cases-check elab-check fourstate
 ci-function-row:
 	$(MAKE) bench-row
 	$(MAKE) coverage-top
+	$(MAKE) drop-mutants
 
 ci-flow:
 	$(MAKE) FLOW_CORES=6 row-check

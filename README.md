@@ -116,11 +116,14 @@ make ci
 It runs three lanes side by side: the model's tests, the vector check, the
 elaboration check at `BITMAP_W` 16, 32 and 64, the four-state reset run, and
 `signoff --only lock,design,bench,mutants` on the top; the bench with
-coverage on the row and coverage on the top; and the row flow through
+coverage on the row, coverage on the top and the drop counters' own
+mutants (`make drop-mutants`); and the row flow through
 placement with the floorplan check, `signoff --early` on the placed row,
 the placed row's views, the top's synthesis and `signoff --early` on the
 top's netlist. Trials in a fresh clone with an empty HOME took 21 minutes, and
 35 to 42 minutes while other runs loaded the machine (the last at `cb1c8d8`, 39 minutes).
+Those trials came before the drop counters' mutants, which took 26 minutes
+on their own on a loaded machine.
 
 Other targets:
 
@@ -132,6 +135,7 @@ Other targets:
 | `make cell-shares`, `cell-shares-bad` | hold-buffer and SLVT shares of the routed levels, and the check's bad inputs |
 | `make -f flow/flow.mk row-final`, `top-final` | a level through its clock tree, routing and GDS |
 | `make test` | checks that need no layout |
+| `make drop-mutants` | 14 hand-written mutants of the two drop counters' hold conditions, each built and run against `drop_saturate` |
 | `make drop-saturate-base` | the bench through `signoff` on a copy with release 1.0.1's wrapping counters (`tests/cases/wrapping_counters.patch`); passes only when `drop_saturate` alone fails |
 | `make place` | both levels through placement, floorplan checks, early sign-off |
 | `make scan-shift-row`, `scan-shift-top` | scan shift simulation of every chain (set `SCAN_ROW_ODB`, `SCAN_TOP_ODB`) |
