@@ -52,7 +52,15 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
+
+# Spare groups
+# Groups cover the bands and the control strip so that every cell is within
+# SPARE_REACH (Manhattan, um) of a group's anchor. The check allows
+# SPARE_LIMIT, the extra micron for detailed placement's moves.
+export SPARE_PLAN = grid
+export SPARE_REACH = 19
+export SPARE_LIMIT = 20
 
 # Reports
 export SKIP_REPORT_METRICS = 1

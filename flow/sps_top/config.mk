@@ -51,7 +51,18 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
+
+# Spare groups
+# Groups stand along the spine only. Over the length that TOP_CELL_AREA
+# fills at PLACE_DENSITY from the spine's west end they serve every cell
+# within SPARE_REACH (Manhattan, um), east of it within SPARE_SPINE_REACH.
+# The checks allow a micron more for detailed placement's moves.
+export SPARE_PLAN = spine
+export SPARE_REACH = 19
+export SPARE_LIMIT = 20
+export SPARE_SPINE_REACH = 39
+export SPARE_SPINE_LIMIT = 40
 
 # Reports
 export SKIP_REPORT_METRICS = 1
