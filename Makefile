@@ -7,7 +7,7 @@ BUILD ?= build
 .PHONY: all test ci ci-function-top ci-function-row ci-flow model-test cases cases-check elab-check \
         fourstate bench bench-row bench-top bench-mutants coverage-top early early-row early-top early-top-placed \
         floorplan-check place signoff flat-timing scan-shift scan-shift-row scan-shift-top scan-shift-bad \
-        cell-shares cell-shares-bad clean
+        cell-shares cell-shares-bad spares spares-bad clean
 
 all: ci
 
@@ -87,6 +87,12 @@ cell-shares:
 
 cell-shares-bad:
 	OUT=$(BUILD)/shares/bad_inputs tests/shares/bad_input.sh $(ROW_FINAL)
+
+# Spare groups of the placed levels, and their bad inputs
+spares: row-spares top-spares
+
+spares-bad:
+	OUT=$(BUILD)/spares/bad_inputs tests/spares/bad_inputs.sh $(ROW_PLACED)
 
 # Flat timing of both levels, one sta session a mode and corner
 FLAT_ARGS ?=

@@ -21,8 +21,10 @@ ROW_RESULTS = build/flow/sps_row/results/asap7/sps_row/base
 TOP_RESULTS = build/flow/sps_top/results/asap7/sps_top/base
 ROW_ABSTRACT = build/flow/sps_row/abstract
 
-.PHONY: row-synth row-floorplan row-place row-cts row-route row-final row-timing row-check row-abstract row-place-64 row-picture row-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-final-timing top-check top-picture top-clean
+.PHONY: row-synth row-floorplan row-place row-cts row-route row-final row-timing row-check row-check-odb row-spares row-abstract
+.PHONY: row-place-64 row-picture row-spares-picture row-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-final-timing top-check top-spares
+.PHONY: top-picture top-clean
 
 # Row partition
 row-synth:
@@ -70,6 +72,20 @@ row-check: row-place
 	$(ROW_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
 	  CHECK_ODB=$(ROW_RESULTS)/3_place.odb CHECK_LEVEL=sps_row
 
+# Floorplan check of a given row database, as the bad-input tests give it
+CHECK_LOG ?= 3_check_odb
+row-check-odb:
+	$(ROW_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_LOG) \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_LEVEL=sps_row
+
+# Spare report of a placed or routed database
+ROW_SPARE_ODB ?= $(ROW_RESULTS)/3_place.odb
+TOP_SPARE_ODB ?= $(TOP_RESULTS)/3_place.odb
+SPARE_LOG ?= spare_report
+
+row-spares:
+	$(ROW_FLOW) run RUN_SCRIPT=scripts/spare_report.tcl RUN_LOG_NAME_STEM=$(SPARE_LOG) SPARE_ODB=$(ROW_SPARE_ODB)
+
 # Write the row's views, one corner a session
 # The top reads the routed row's views. ROW_VIEW_STAGE=place gives views of
 # the placed row instead, so that the top can be synthesized without routing.
@@ -102,6 +118,10 @@ row-place-64:
 
 row-picture:
 	PICTURE_ODB=$(ROW_RESULTS)/3_place.odb PICTURE_PNG=runs/sps_row_place.png PICTURE_WIDTH=300 \
+	  openroad -exit -no_splash flow/scripts/layout_picture.tcl
+
+row-spares-picture:
+	PICTURE_ODB=$(ROW_RESULTS)/3_place.odb PICTURE_PNG=runs/sps_row_spares.png PICTURE_WIDTH=400 \
 	  openroad -exit -no_splash flow/scripts/layout_picture.tcl
 
 row-clean:
@@ -157,6 +177,9 @@ top-final-timing: top-final
 top-check: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_LEVEL=sps_top
+
+top-spares:
+	$(TOP_FLOW) run RUN_SCRIPT=scripts/spare_report.tcl RUN_LOG_NAME_STEM=$(SPARE_LOG) SPARE_ODB=$(TOP_SPARE_ODB)
 
 top-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/sps_top_place.png PICTURE_WIDTH=500 \
