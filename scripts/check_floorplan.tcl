@@ -35,6 +35,7 @@ proc setting {name} {
 # Collect cells and macros
 set macros {}
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -44,6 +45,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![string match TAPCELL* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -74,13 +76,47 @@ foreach inst [$block getInsts] {
 set share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
 verdict "SLVT share" [expr {$counted > 0 && $share <= 32.0}] [format "%d of %d cells (%.1f%%), limit 32%%" $slvt $counted $share]
 
+# Spare groups on the plan, complete and within reach
+source flow/scripts/spare_plan.tcl
+if {[catch {spare_plan $block} zones]} {
+  verdict "spare plan" 0 $zones
+  set zones {}
+}
+set planned 0
+foreach zone $zones { incr planned [llength [lindex $zone 2]] }
+set groups [spare_groups $block]
+set incomplete 0
+dict for {group roles} $groups {
+  if {[llength [spare_incomplete $roles]]} { incr incomplete }
+}
+verdict "spare groups" [expr {$planned > 0 && [dict size $groups] == $planned && !$incomplete}] \
+  [format "%d groups of %d planned (%s), %d incomplete, %.1f um2" [dict size $groups] $planned \
+  [join [lmap zone $zones { llength [lindex $zone 2] }] " + "] $incomplete $spare_area]
+if {[dict size $groups]} {
+  set results [spare_reach $block $zones [lmap {group roles} $groups { spare_centre $roles }]]
+  set worst {}
+  foreach zone $zones result [lrange $results 0 end-1] {
+    lassign $result distance cells name limit
+    if {$cells && $distance > $limit} { lappend worst [format "%.2f um (%s) over %s" $distance $name $limit] }
+  }
+  set reach [tcl::mathfunc::max 0 {*}[lmap result [lrange $results 0 end-1] { lindex $result 0 }]]
+  lassign [lindex $results end] outside outside_cells
+  verdict "spare reach" [expr {![llength $worst]}] [format "farthest cell %.2f um from a group, limits %s um; %d cells in no zone, up to %.1f um%s" \
+    $reach [join [lsort -unique [lmap zone $zones { lindex $zone 1 }]] /] $outside_cells $outside \
+    [expr {[llength $worst] ? ", over: [lindex $worst 0]" : ""}]]
+} else {
+  verdict "spare reach" 0 "no spare groups"
+}
+
 if {$::env(CHECK_LEVEL) eq "sps_row"} {
   # Starting utilization
   set planned [expr {([setting ROW_CELL_AREA] + $macro_area) / $core_area}]
   verdict "starting utilization" [expr {abs($planned - [setting ROW_UTILIZATION]) <= 0.01}] \
     [format "%.3f planned for %.0f um2 of cells, target %s" $planned [setting ROW_CELL_AREA] [setting ROW_UTILIZATION]]
   set now [expr {($cell_area + $macro_area) / $core_area}]
-  verdict "placed utilization" [expr {$now <= 0.65}] [format "%.3f with %.0f um2 of cells, limit 0.65" $now $cell_area]
+  set own [expr {($cell_area - $spare_area + $macro_area) / $core_area}]
+  verdict "placed utilization" [expr {$now <= 0.65}] \
+    [format "%.3f with %.0f um2 of cells, %.3f without the %.1f um2 of spares, limit 0.65" $now $cell_area $own $spare_area]
 
   # Macros by bank and word
   set columns {}
