@@ -24,8 +24,10 @@ expect_fail() {
   fi
 }
 
-# Rename buffers as hold buffers until they pass a tenth of the cell area
-cat >"$out/rename.tcl" <<TCL
+# Rename buffers under a prefix until they pass a share of the cell area
+rename_buffers() {
+  local prefix=$1 fraction=$2 name=$3
+  cat >"$out/$name.tcl" <<TCL
 read_db $odb
 set block [ord::get_db_block]
 set dbu [\$block getDbUnitsPerMicron]
@@ -39,18 +41,22 @@ foreach inst [\$block getInsts] {
 set renamed 0.0
 set index 0
 foreach inst [\$block getInsts] {
-  if {\$renamed > 0.1 * \$area} break
+  if {\$renamed > $fraction * \$area} break
   set master [\$inst getMaster]
-  if {![string match BUF* [\$master getName]] || [string match hold* [\$inst getName]]} continue
-  \$inst rename hold_renamed_[incr index]
+  if {![string match BUF* [\$master getName]] || [regexp {^(hold|spare)} [\$inst getName]]} continue
+  \$inst rename ${prefix}_renamed_[incr index]
   set renamed [expr {\$renamed + [\$master getWidth] * [\$master getHeight] / double(\$dbu * \$dbu)}]
 }
 puts "renamed \$index buffers"
-write_db $out/hold_heavy.odb
+write_db $out/$name.odb
 TCL
-openroad -exit -no_splash "$out/rename.tcl" >"$out/rename.log" 2>&1 || { echo "bad_input: FAIL could not write the renamed database"; exit 1; }
+  openroad -exit -no_splash "$out/$name.tcl" >"$out/$name.log" 2>&1 || { echo "bad_input: FAIL could not write $name.odb"; exit 1; }
+}
+rename_buffers hold 0.1 hold_heavy
+rename_buffers spare 0.04 spare_heavy
 
 expect_fail hold_heavy "FAIL hold-buffer share" SHARES_ODB="$out/hold_heavy.odb" SHARES_LEVEL=sps_row
+expect_fail spare_heavy "FAIL spare share" SHARES_ODB="$out/spare_heavy.odb" SHARES_LEVEL=sps_row
 expect_fail wrong_level "FAIL the database holds" SHARES_ODB="$odb" SHARES_LEVEL=sps_top
 expect_fail missing_file "FAIL cannot read" SHARES_ODB="$out/none.odb" SHARES_LEVEL=sps_row
 expect_fail no_level "FAIL SHARES_LEVEL not set" SHARES_ODB="$odb" SHARES_LEVEL=
