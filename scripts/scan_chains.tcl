@@ -46,6 +46,7 @@ puts $facts "flops $scan_flops"
 foreach chain {0 1} {
   set order {}
   set flops 0
+  set spares 0
   set inversions 0
   set length 0
   set hops {}
@@ -76,6 +77,7 @@ foreach chain {0 1} {
       dict set chained [$inst getName] $chain
       lappend order [$inst getName]
       incr flops
+      if {[string match spare_* [$inst getName]]} { incr spares }
       incr length
       incr inversions
       set net [[$inst findITerm SI] getNet]
@@ -107,8 +109,8 @@ foreach chain {0 1} {
     continue
   }
   set hop_order [expr {[llength $hops] ? [join [lreverse $hops] ,] : "-"}]
-  puts $facts "chain $chain length $length inversions $inversions flops $flops blocks $hop_order"
-  puts "scan_chains: chain $chain: length $length, $inversions inversions, $flops flops of $level, blocks $hop_order"
+  puts $facts "chain $chain length $length inversions $inversions flops $flops blocks $hop_order spares $spares"
+  puts "scan_chains: chain $chain: length $length, $inversions inversions, $flops flops of $level ($spares spare), blocks $hop_order"
 
   # Check that every hardened block is passed once
   if {[llength [lsort -unique $hops]] != [llength $hardened] || [llength $hops] != [llength $hardened]} {
