@@ -24,8 +24,9 @@ set palette {
   210 30 30
   30 90 250
   0 0 0
+  230 0 200
 }
-lassign {0 1 2 3 4 5 6 7 8 9 10} white core band cell flop clock macro pin_edge strap pin outline
+lassign {0 1 2 3 4 5 6 7 8 9 10 11} white core band cell flop clock macro pin_edge strap pin outline spare
 
 set image [lrepeat $height [lrepeat $width $white]]
 
@@ -70,8 +71,35 @@ foreach inst [$block getInsts] {
     set colour $cell
     if {[regexp {^(SDF|DFF)} $name]} { set colour $flop }
     if {[regexp {^ICG} $name] || [string match clk* [$inst getName]]} { set colour $clock }
+    if {[string match spare_* [$inst getName]]} continue
     fill [$box xMin] [$box yMin] [$box xMax] [$box yMax] $colour
   }
+}
+
+# Spare groups, each in a frame 1 um clear of its cells
+set frames {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> group] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  fill [$box xMin] [$box yMin] [$box xMax] [$box yMax] $spare
+  if {[dict exists $frames $group]} {
+    lassign [dict get $frames $group] x0 y0 x1 y1
+    dict set frames $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set frames $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+dict for {group frame} $frames {
+  lassign $frame x0 y0 x1 y1
+  set x0 [expr {$x0 - $dbu}]
+  set y0 [expr {$y0 - $dbu}]
+  set x1 [expr {$x1 + $dbu}]
+  set y1 [expr {$y1 + $dbu}]
+  fill $x0 $y0 $x1 [expr {$y0 + 1 / $scale}] $spare
+  fill $x0 [expr {$y1 - 1 / $scale}] $x1 $y1 $spare
+  fill $x0 $y0 [expr {$x0 + 1 / $scale}] $y1 $spare
+  fill [expr {$x1 - 1 / $scale}] $y0 $x1 $y1 $spare
 }
 
 # M6 straps
