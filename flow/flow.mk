@@ -23,7 +23,7 @@ ROW_ABSTRACT = build/flow/sps_row/abstract
 
 .PHONY: row-synth row-floorplan row-place row-cts row-route row-final row-timing row-check row-check-odb row-spares row-abstract
 .PHONY: row-place-64 row-picture row-spares-picture row-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-final-timing top-check top-spares
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-final-timing top-check top-check-odb top-spares
 .PHONY: top-picture top-clean
 
 # Row partition
@@ -72,11 +72,15 @@ row-check: row-place
 	$(ROW_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
 	  CHECK_ODB=$(ROW_RESULTS)/3_place.odb CHECK_LEVEL=sps_row
 
-# Floorplan check of a given row database, as the bad-input tests give it
+# Floorplan check of a given database, without bringing the stage up to date
 CHECK_LOG ?= 3_check_odb
 row-check-odb:
 	$(ROW_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_LOG) \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_LEVEL=sps_row
+
+top-check-odb:
+	$(TOP_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_LOG) \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_LEVEL=sps_top
 
 # Spare report of a placed or routed database
 ROW_SPARE_ODB ?= $(ROW_RESULTS)/3_place.odb
