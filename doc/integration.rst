@@ -437,14 +437,34 @@ other cell moves. Only the nets that the change touches are routed again,
 from M2 up, with every other wire held where it was. The base layers and
 every metal mask that those nets use therefore change.
 
-A later change that must keep the base layers (metal-only) needs spare
-cells in the base: a few NAND, NOR, AOI and inverter cells and some flops
-near each block of logic, placed after global placement with their
-inputs tied, and marked ``dont_touch`` so that repair leaves them. Leave
-spare flops free of ``dont_touch``, because the tree builder stops on
-one. The change then reconnects spares, and ``eco/run.sh`` can route the
-touched nets as it does now. Release 1.0.1 has none, so its next change
-after release 1.1 is all-layer too.
+Releases 1.0.1 and 1.1 have no spare cells, so their next change is
+all-layer too. The flow now adds spare groups to both levels after global
+placement, and a build from it carries them (``runs/spares.rst``). No
+such build has been routed or signed off. Each group contains two INV,
+two BUF, two NAND2, two NOR2, one AOI22, one OAI22, one AO21, one XOR2,
+four OR4 and one scan flop, with a tie-high and a tie-low cell, in
+instances named ``spare_NN_ROLE`` (``spare_07_nand2_1``). Each row has 22
+groups on a grid over its two logic bands, the area above the short
+register-file columns and the control strip, so that every cell of the
+row is within 20 um (Manhattan) of a group. The top has 14 groups along
+the spine, nine over the west 123 um where its logic is and five further
+east. Gate inputs are tied to the group's tie cells and outputs are left
+open. Gates, ties and tie nets are ``dont_touch``. The spare flops are
+not. Each one is a link of scan chain 0, with ``D`` tied low, and its
+clock pin is on ``clk``. In the row it becomes a leaf of the ``clk``
+tree. At the top, ``top_htree.tcl`` moves it to ``clk_top`` with the
+top's own registers, but that has not yet been run with spares.
+
+To make a metal-only change, clear ``dont_touch`` on the spares that you
+use and on their groups' tie nets (a cell on a ``dont_touch`` net cannot
+be disconnected, ODB-0372), move their inputs from the ties to your nets,
+and route only the touched nets, as ``eco/run.sh`` does. Add, move or
+remove no cell, and leave the fill as it is. In the change's sign-off
+configuration, list ``base_layers`` under ``keep`` in the ``[frozen]``
+table, which then passes only with the same cells in the same places,
+fill included (``signoff help logic``). A spare flop that you use keeps
+its clock pin and its link in chain 0, so the tree and the chains are
+unchanged.
 
 Release 1.1's figures differ from release 1.0.1's only in these, each
 from the level's sign-off run on the ECO database: row setup +4.9 ps and

@@ -322,6 +322,13 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - 0 at both levels
      - top 12,312 placed cells, 1,972.6 um2
+   * - spare groups, row placed and through the clock tree, top placed (``runs/spares.rst``)
+     - floorplan check and spare report pass at both levels; no ODB-0370, every spare flop a ``clk`` leaf; row scan shift passes
+     - flow after the tree 0.0
+     - flow after the tree +10.0
+     - 
+     - 
+     - row 22 groups, 43.6 um2 (1.81%), farthest cell 18.64 um; top 14 groups, 27.8 um2 (1.57%)
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,
@@ -335,4 +342,6 @@ Pictures and timing excerpts of the placed designs:
 ``sps_row_place.png``, ``sps_top_place.png``, ``sps_row_place_timing.txt``,
 ``sps_top_place_timing.txt``. In the pictures the register files are dark
 blue with their pin edge in yellow, flops green, other cells grey, M6
-straps red and the top's M6 bands pink.
+straps red and the top's M6 bands pink. ``sps_row_spares.png`` is the
+placed row of ``runs/spares.rst``, with the spare cells in magenta and a
+frame around each group.

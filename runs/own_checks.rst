@@ -21,8 +21,20 @@ fail, as well as on the design.
      - ``+reset_cycles=3``: ``FAIL ring_out_valid unknown at cycle 8`` and
        on every later cycle
    * - ``scripts/check_floorplan.tcl``
-     - passes on the placed row and top (``runs/row_m6_plan.rst``)
-     - the row database with the strap offset error: ``FAIL M6 mirror``
+     - passes on the placed row and top (``runs/row_m6_plan.rst``). Its
+       spare items pass on the placed row of ``runs/spares.rst``: 22 of 22
+       groups, farthest cell 18.64 um against 20
+     - the row database with the strap offset error: ``FAIL M6 mirror``.
+       The placed row with one spare group removed: ``FAIL spare groups``
+       and ``FAIL spare reach`` (27.51 um)
+   * - ``scripts/spare_report.tcl``
+     - placed row and row after the clock tree pass; placed top
+       (``runs/spares.rst``)
+     - ``tests/spares/bad_inputs.sh`` (``make spares-bad``) on the placed
+       row: a missing NAND2, a gate without ``dont_touch``, a gate off
+       ``VDD``, a ``dont_touch`` flop, a flop clocked by a clock gate, a
+       flop taken off its chain, a group removed, a missing database and
+       an unset ``SPARE_PLAN`` each fail
    * - ``model/gen_cases.py --check``
      - all nine vector files match
      - a changed vector file fails (``tests/test_model.py``)
@@ -50,10 +62,13 @@ fail, as well as on the design.
        the routed top of run s5d (setup -2.1 ps) fails the new limit
    * - ``scripts/cell_shares.tcl``
      - release and closure builds: row hold buffers 5.07%, SLVT 5.28%; top
-       6.95% and 13.95%, both pass
+       6.95% and 13.95%, both pass. Row after the clock tree of
+       ``runs/spares.rst``: hold 4.73%, SLVT 5.33%, spares 1.64%
      - ``tests/shares/bad_input.sh`` on the routed row: buffers renamed as
        hold buffers (14.2%), the wrong level, a missing database and no
-       level each exit 1
+       level each exit 1. On the row after the clock tree of
+       ``runs/spares.rst``, buffers renamed as spares (5.65% against 3%)
+       exit 1 too
    * - ``flow/stage_sync.sh``
      - on fake results in a copy: same content over new dates keeps every
        stage, a clock-tree hook change reruns from ``cts``, an RTL change

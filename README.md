@@ -129,7 +129,8 @@ Other targets:
 | `make signoff-1.0.1` | release 1.0.1: both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift, the four-state run, hold-buffer and SLVT shares and flat timing; each step's exit code in `build/status` (about three hours, outside CI) |
 | `make signoff` | release 1.1: release 1.0.1's databases, the ECO on both levels (`make eco1`), `signoff` on both ECO configurations, the BDD check of their equivalence miters, and the same own steps on the changed databases; exit codes in `build/status-eco1` |
 | `make eco1`, `eco1-tree`, `eco1-base-tree` | the ECO's databases; the patched copy of the sources; the copy with the new tests on release 1.0.1's RTL |
-| `make cell-shares`, `cell-shares-bad` | hold-buffer and SLVT shares of the routed levels, and the check's bad inputs |
+| `make cell-shares`, `cell-shares-bad` | hold-buffer, SLVT and spare shares of the routed levels, and the check's bad inputs |
+| `make spares`, `spares-bad` | spare group report of the placed levels (`make -f flow/flow.mk row-spares ROW_SPARE_ODB=...` for another database), and its bad inputs ([runs/spares.rst](runs/spares.rst)) |
 | `make -f flow/flow.mk row-final`, `top-final` | a level through its clock tree, routing and GDS |
 | `make test` | checks that need no layout |
 | `make place` | both levels through placement, floorplan checks, early sign-off |
@@ -156,7 +157,7 @@ survives a fresh clone. Give `build/` a link to a folder outside the checkout fo
 | `tests/` | model tests, generated vectors (`tests/cases/`), four-state run |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS configuration and Tcl hooks per level |
-| `scripts/` | own checks (floorplan, elaboration, scan shift, flat timing, cell shares) |
+| `scripts/` | own checks (floorplan, elaboration, scan shift, flat timing, cell shares, spare groups) |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table, run records, pictures |
 
@@ -185,6 +186,11 @@ hand-off views written from the same build
 ([runs/handoff.rst](runs/handoff.rst)), its figures in
 `runs/signoff.csv`, and the integration notes
 ([doc/integration.rst](doc/integration.rst)).
+
+The flow adds spare cell groups to both levels for metal-only changes
+(22 in each row, 14 along the top's spine). They have been placed at both
+levels and taken through the row's clock tree, but no build with them has
+been signed off ([runs/spares.rst](runs/spares.rst)).
 
 Open: release 1.1 (saturating drop counters) is not signed off, because
 the row's `equiv` check cannot decide eight hash registers that the ECO
