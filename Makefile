@@ -123,10 +123,13 @@ STEP = scripts/run_step.sh $(STATUS)
 
 .PHONY: signoff-steps signoff-row signoff-top
 
-signoff-1.0.1:
+SIGNOFF_STEPS = row_signoff row_scan_shift row_cell_shares row_spares fourstate \
+  top_signoff top_scan_shift top_cell_shares top_spares flat_timing
+
+signoff:
 	rm -rf $(STATUS)
 	$(MAKE) -j2 signoff-steps
-	scripts/run_step.sh $(STATUS) --summary
+	STEPS="$(SIGNOFF_STEPS)" scripts/run_step.sh $(STATUS) --summary
 
 signoff-steps: signoff-row signoff-top
 
@@ -134,46 +137,25 @@ signoff-row: row-final
 	$(STEP) row_signoff $(SIGNOFF) run signoff/sps_row.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/row
 	OUT=$(BUILD)/scan/row $(STEP) row_scan_shift scripts/scan_shift.sh row $(ROW_FINAL)
 	SHARES_ODB=$(ROW_FINAL) SHARES_LEVEL=sps_row $(STEP) row_cell_shares openroad -exit -no_splash scripts/cell_shares.tcl
+	$(STEP) row_spares $(MAKE) --no-print-directory -f flow/flow.mk ROW_SPARE_ODB=$(ROW_FINAL) \
+	  SPARE_LOG=spare_report_final row-spares
 	$(STEP) fourstate tests/fourstate/run.sh
 
 signoff-top: top-final signoff-row
 	$(STEP) top_signoff $(SIGNOFF) run signoff/sps_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top
 	OUT=$(BUILD)/scan/top $(STEP) top_scan_shift scripts/scan_shift.sh top $(TOP_FINAL) $(ROW_FINAL)
 	SHARES_ODB=$(TOP_FINAL) SHARES_LEVEL=sps_top $(STEP) top_cell_shares openroad -exit -no_splash scripts/cell_shares.tcl
+	$(STEP) top_spares $(MAKE) --no-print-directory -f flow/flow.mk TOP_SPARE_ODB=$(TOP_FINAL) \
+	  SPARE_LOG=spare_report_final top-spares
 	$(STEP) flat_timing scripts/flat_timing.sh --out $(BUILD)/flat
 
-# Release 1.1: release 1.0.1's databases, the ECO on both levels and the
-# same sign-off steps on the changed databases
-ECO1_STATUS = $(BUILD)/status-eco1
-ECO1_STEP = scripts/run_step.sh $(ECO1_STATUS)
-
-.PHONY: signoff-1.0.1 signoff-eco1-steps signoff-eco1-row signoff-eco1-top
-
-ECO1_STEPS = row_signoff row_equiv_bdd row_scan_shift row_cell_shares fourstate \
-  top_signoff top_equiv_bdd top_scan_shift top_cell_shares flat_timing
-
-signoff:
-	rm -rf $(ECO1_STATUS)
-	$(MAKE) -j2 signoff-eco1-steps
-	STEPS="$(ECO1_STEPS)" scripts/run_step.sh $(ECO1_STATUS) --summary
-
-signoff-eco1-steps: signoff-eco1-row signoff-eco1-top
-
-signoff-eco1-row: eco1-row eco1-synth
-	$(ECO1_STEP) row_signoff $(SIGNOFF) run signoff/sps_row_eco1.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/row_eco1
-	$(ECO1_STEP) row_equiv_bdd scripts/equiv_bdd.sh $(BUILD)/signoff/row_eco1/equiv
-	OUT=$(BUILD)/scan/row_eco1 $(ECO1_STEP) row_scan_shift scripts/scan_shift.sh row $(ECO1_ROW)/6_final.odb
-	SHARES_ODB=$(ECO1_ROW)/6_final.odb SHARES_LEVEL=sps_row $(ECO1_STEP) row_cell_shares openroad -exit -no_splash scripts/cell_shares.tcl
-	$(ECO1_STEP) fourstate $(ECO1)/tree/tests/fourstate/run.sh
-
-signoff-eco1-top: eco1-top eco1-synth signoff-eco1-row
-	$(ECO1_STEP) top_signoff $(SIGNOFF) run signoff/sps_top_eco1.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top_eco1
-	$(ECO1_STEP) top_equiv_bdd scripts/equiv_bdd.sh $(BUILD)/signoff/top_eco1/equiv
-	OUT=$(BUILD)/scan/top_eco1 $(ECO1_STEP) top_scan_shift scripts/scan_shift.sh top $(ECO1_TOP)/6_final.odb $(ECO1_ROW)/6_final.odb
-	SHARES_ODB=$(ECO1_TOP)/6_final.odb SHARES_LEVEL=sps_top $(ECO1_STEP) top_cell_shares openroad -exit -no_splash scripts/cell_shares.tcl
-	$(ECO1_STEP) flat_timing scripts/flat_timing.sh --out $(BUILD)/flat_eco1 \
-	  --top-netlist $(ECO1_TOP)/6_final.v --row-netlist $(ECO1_ROW)/6_final.v \
-	  --top-spef $(ECO1_TOP)/6_final.spef --row-spef $(ECO1_ROW)/6_final.spef
+# The BDD check of an equivalence miter, on a miter that must fail it
+# It stands in where signoff's equiv leaves points undecided.
+equiv-bdd-bad:
+	@mkdir -p $(BUILD)/equiv_bdd_bad
+	@yosys-abc -c "read_blif tests/cases/equiv_bdd_bad.blif; strash; write_aiger $(BUILD)/equiv_bdd_bad/abc.aig" >/dev/null
+	@if scripts/equiv_bdd.sh $(BUILD)/equiv_bdd_bad; then echo "equiv-bdd-bad: FAIL the check passed a miter that differs"; exit 1; \
+	else echo "equiv-bdd-bad: the check failed the miter that differs, as it must"; fi
 
 # Floorplan targets of the placed levels
 floorplan-check: row-check
@@ -204,4 +186,3 @@ place: row-check top-check early-row early-top-placed
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/elab $(BUILD)/fourstate $(BUILD)/scan
 include flow/handoff.mk
-include eco/eco1.mk

@@ -33,12 +33,11 @@ HANDOFF_CHECKS = func_SS func_FF shift_SS shift_FF
 export HANDOFF_WORK = $(HANDOFF)/work
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/$(level).$(corner).libs))
 
-.PHONY: handoff-1.0.1 handoff-views handoff-inputs handoff-clean
+.PHONY: handoff handoff-views handoff-inputs handoff-clean
 
-# Release 1.0.1: rebuild both levels, then their views
-# make handoff writes release 1.1's views from the ECO databases (eco/eco1.mk).
-handoff-1.0.1: row-final top-final
-	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff-1.0.1
+# Bring both levels up to date, then write their views
+handoff: row-final top-final
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff
 
 # Write every view from the databases as they are
 # The hand-off is written afresh each time, so that no view of an older
