@@ -47,7 +47,7 @@ The same run with only ``sps_row_regs`` named fails, as it must::
 
 With the counters folded into ``rtl/``, the committed RTL is release 1.2's,
 and ``tests/cases/wrapping_counters.patch`` turns it back into release
-1.0.1's. That form of the trial gave the same result (``7eea2d3``, 4 min
+1.0.1's. That form of the trial gave the same result (``97d7d62``, 4 min
 15 s on 4 cores)::
 
    ROW_VIEWS=... scripts/synth_trial.sh build/synth_trial tests/cases/wrapping_counters.patch sps_row_regs sps_top_table
