@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD ?= build
 
-.PHONY: all test ci ci-function-top ci-function-row ci-flow model-test cases cases-check elab-check \
+.PHONY: all test ci ci-function-top ci-function-row ci-drop-mutants ci-flow model-test cases cases-check elab-check \
         fourstate bench bench-row bench-top bench-mutants drop-mutants drop-saturate-base coverage-top early early-row early-top early-top-placed \
         floorplan-check place signoff flat-timing scan-shift scan-shift-row scan-shift-top scan-shift-bad \
         cell-shares cell-shares-bad spares spares-bad clean
@@ -170,6 +170,8 @@ ci-function-top: model-test cases-check elab-check fourstate
 ci-function-row:
 	$(MAKE) bench-row
 	$(MAKE) coverage-top
+
+ci-drop-mutants:
 	$(MAKE) drop-mutants
 
 ci-flow:
@@ -178,7 +180,7 @@ ci-flow:
 	$(MAKE) FLOW_CORES=6 ROW_VIEW_STAGE=place early-top
 
 ci:
-	$(MAKE) -j3 --output-sync=target ci-function-top ci-function-row ci-flow
+	$(MAKE) -j4 --output-sync=target ci-function-top ci-function-row ci-drop-mutants ci-flow
 
 # Both levels through placement
 place: row-check top-check early-row early-top-placed
