@@ -74,25 +74,23 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs three lanes side by side: the model's tests, the vector check, the
+It runs four lanes side by side: the model's tests, the vector check, the
 elaboration check at `BITMAP_W` 16, 32 and 64, the four-state reset run, and
 `signoff --only lock,design,bench,mutants` on the top; the bench with
-coverage on the row, coverage on the top and the drop counters' own
-mutants (`make drop-mutants`); and the row flow through
-placement with the floorplan check, `signoff --early` on the placed row,
-the placed row's views, the top's synthesis and `signoff --early` on the
-top's netlist. Trials in a fresh clone with an empty HOME took 21 minutes, and
-35 to 42 minutes while other runs loaded the machine (the last at `cb1c8d8`, 39 minutes).
-Those trials came before the drop counters' mutants, which took 26 minutes
-on their own on a loaded machine.
+coverage on the row and coverage on the top; the drop counters' own
+mutants (`make drop-mutants`); and the row flow through placement with
+the spare groups and the floorplan check, `signoff --early` on the placed
+row, the placed row's views, the top's synthesis and `signoff --early` on
+the top's netlist. Trials in a fresh clone with an empty HOME took 21
+minutes, and 35 to 53 minutes while other runs loaded the machine.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff-1.0.1` | release 1.0.1: both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift, the four-state run, hold-buffer and SLVT shares and flat timing; each step's exit code in `build/status` (about three hours, outside CI) |
-| `make signoff` | release 1.1: release 1.0.1's databases, the ECO on both levels (`make eco1`), `signoff` on both ECO configurations, the BDD check of their equivalence miters, and the same own steps on the changed databases; exit codes in `build/status-eco1` |
-| `make eco1`, `eco1-tree`, `eco1-base-tree` | the ECO's databases; the patched copy of the sources; the copy with the new tests on release 1.0.1's RTL |
+| `make signoff` | release 1.2: both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift, the four-state run, hold-buffer, SLVT and spare shares, the spare report of each routed level and flat timing; each step's exit code in `build/status` (about three hours, outside CI) |
+| `git checkout 2d6fced && make signoff && make handoff` | release 1.0.1, built and handed off from its own commit |
+| `git checkout 5c92907 && make signoff && make handoff` | release 1.1, release 1.0.1's build with its ECO, from its own commit |
 | `make cell-shares`, `cell-shares-bad` | hold-buffer, SLVT and spare shares of the routed levels, and the check's bad inputs |
 | `make spares`, `spares-bad` | spare group report of the placed levels (`make -f flow/flow.mk row-spares ROW_SPARE_ODB=...` for another database), and its bad inputs ([runs/spares.rst](runs/spares.rst)) |
 | `make -f flow/flow.mk row-final`, `top-final` | a level through its clock tree, routing and GDS |
@@ -103,8 +101,9 @@ Other targets:
 | `make scan-shift-row`, `scan-shift-top` | scan shift simulation of every chain (set `SCAN_ROW_ODB`, `SCAN_TOP_ODB`) |
 | `make flat-timing` | flat timing of both levels with each level's SPEF |
 | `make cases` | writes the bench vectors again from the reference model |
-| `make handoff` | release 1.1: the ECO databases, then the hand-off views, budgets and reports in `build/handoff`, with the IR reports of the ECO sign-off runs ([doc/integration.rst](doc/integration.rst)) |
-| `make handoff-1.0.1` | release 1.0.1: both levels to GDS, then the same views in `build/handoff-1.0.1` |
+| `make handoff` | both levels up to date, then the hand-off views, budgets and reports in `build/handoff`, with the IR reports of the sign-off runs ([doc/integration.rst](doc/integration.rst)) |
+| `scripts/synth_trial.sh OUT PATCH MODULE...` | synthesizes both levels from the committed RTL and a patched copy and holds every unit but the named ones to an identical netlist ([runs/synth_trial.rst](runs/synth_trial.rst)) |
+| `make equiv-bdd-bad` | the BDD check of an equivalence miter on a miter that must fail it |
 | `make handoff-views` | the hand-off views from the routed databases as they stand (`HANDOFF_ROW_RESULTS`, `HANDOFF_TOP_RESULTS` and the run folders choose them) |
 | `make -f flow/flow.mk row-place-64` | the row at `BITMAP_W` = 64 |
 
@@ -138,17 +137,16 @@ because the ungated clocks made the register files 117.5 of the row's
 further RTL change needs a reason from a report, a review or a failing
 test, written in its commit message.
 
-Release 1.1's saturating drop counters were then taken into `rtl/` from
-`eco/eco1/1-rtl.patch`, with the model's tests and the `drop_saturate`
-bench run from the other two patches, so that the next release starts
-from them. Note that the flow now builds the saturating counters, and the
-`eco1` targets, which apply the same patches again, need the tree before
-that change.
+Release 1.2 takes release 1.1's saturating drop counters into `rtl/`
+(commit `4749609`), with the model's tests and the `drop_saturate` bench
+run, because release 1.1's test fails on release 1.0.1's RTL and every
+later release must start from the changed counters. Nothing else in the
+RTL changed.
 
 ## Closed and open
 
 Closed: specification and interface, reference model, full-size RTL of both
-levels, bench with eleven runs passing through `signoff`, mutants above
+levels, bench with twelve runs passing through `signoff`, mutants above
 their bars, the DR-15 phase lock (bench run `launch_lock`), the register
 file clock gating, the top's last setup miss (DR-22) by the ECO stage, and
 release 1.0.1's build: both levels signed off in one clean build of its
@@ -160,14 +158,9 @@ hand-off views written from the same build
 `runs/signoff.csv`, and the integration notes
 ([doc/integration.rst](doc/integration.rst)).
 
-The flow adds spare cell groups to both levels for metal-only changes
-(22 in each row, 14 along the top's spine). They have been placed at both
-levels and taken through the row's clock tree, but no build with them has
-been signed off ([runs/spares.rst](runs/spares.rst)).
-
-Open: release 1.1 (saturating drop counters) is not signed off, because
-the row's `equiv` check cannot decide eight hash registers that the ECO
-does not touch (a fault of the tool, listed in `signoff/pending`). What
-its ECO has and has not passed is in [runs/eco1.rst](runs/eco1.rst). The
-specification's planned cell counts were not reached
-([runs/cell_count.rst](runs/cell_count.rst)).
+Open: release 1.2 (saturating counters in the RTL, synthesis unit by unit,
+spare groups at both levels) has not had its release build, so it is not
+signed off. Its trial runs are in [runs/synth_trial.rst](runs/synth_trial.rst),
+[runs/spares.rst](runs/spares.rst) and [runs/release.rst](runs/release.rst).
+Release 1.1 is not signed off (see the table above). The specification's
+planned cell counts were not reached ([runs/cell_count.rst](runs/cell_count.rst)).
