@@ -440,7 +440,7 @@ every metal mask that those nets use therefore change.
 Releases 1.0.1 and 1.1 have no spare cells, so their next change is
 all-layer too. The flow now adds spare groups to both levels after global
 placement, and a build from it carries them (``runs/spares.rst``). No
-such build has been routed or signed off. Each group contains two INV,
+such build has been signed off. Each group contains two INV,
 two BUF, two NAND2, two NOR2, one AOI22, one OAI22, one AO21, one XOR2,
 four OR4 and one scan flop, with a tie-high and a tie-low cell, in
 instances named ``spare_NN_ROLE`` (``spare_07_nand2_1``). Each row has 22
@@ -450,10 +450,9 @@ row is within 20 um (Manhattan) of a group. The top has 14 groups along
 the spine, nine over the west 123 um where its logic is and five further
 east. Gate inputs are tied to the group's tie cells and outputs are left
 open. Gates, ties and tie nets are ``dont_touch``. The spare flops are
-not. Each one is a link of scan chain 0, with ``D`` tied low, and its
-clock pin is on ``clk``. In the row it becomes a leaf of the ``clk``
-tree. At the top, ``top_htree.tcl`` moves it to ``clk_top`` with the
-top's own registers, but that has not yet been run with spares.
+not. Each one is a link of scan chain 0, with ``D`` tied low, and a
+leaf of the ``clk`` tree. At the top it hangs on ``clk_top`` with the
+top's own registers.
 
 To make a metal-only change, clear ``dont_touch`` on the spares that you
 use and on their groups' tie nets (a cell on a ``dont_touch`` net cannot

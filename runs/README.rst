@@ -322,13 +322,13 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - 0 at both levels
      - top 12,312 placed cells, 1,972.6 um2
-   * - spare groups, row placed and through the clock tree, top placed (``runs/spares.rst``)
-     - floorplan check and spare report pass at both levels; no ODB-0370, every spare flop a ``clk`` leaf; row scan shift passes
-     - flow after the tree 0.0
-     - flow after the tree +10.0
+   * - spare groups, row routed, top through its clock tree (``runs/spares.rst``)
+     - floorplan check and spare report pass at both levels; no ODB-0370, every spare flop a ``clk`` leaf (``clk_top`` at the top); scan shift passes at both levels
+     - row flow +10.8 (routed, SS)
+     - row flow +4.0 (routed, FF)
      - 
-     - 
-     - row 22 groups, 43.6 um2 (1.81%), farthest cell 18.64 um; top 14 groups, 27.8 um2 (1.57%)
+     - row 0 after detailed routing
+     - row 22 groups, 43.6 um2 (1.81% placed), farthest cell 18.64 um; top 14 groups, 27.8 um2 (1.57%)
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

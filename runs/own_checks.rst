@@ -28,8 +28,8 @@ fail, as well as on the design.
        The placed row with one spare group removed: ``FAIL spare groups``
        and ``FAIL spare reach`` (27.51 um)
    * - ``scripts/spare_report.tcl``
-     - placed row and row after the clock tree pass; placed top
-       (``runs/spares.rst``)
+     - placed, clock-tree and routed row pass; placed top and top after
+       its clock tree pass (``runs/spares.rst``)
      - ``tests/spares/bad_inputs.sh`` (``make spares-bad``) on the placed
        row: a missing NAND2, a gate without ``dont_touch``, a gate off
        ``VDD``, a ``dont_touch`` flop, a flop clocked by a clock gate, a
@@ -42,7 +42,10 @@ fail, as well as on the design.
      - ten runs pass (``runs/bench.rst``)
      - corrupted vectors each give ``BENCH FAIL`` (``runs/bench.rst``)
    * - ``scripts/scan_shift.sh``
-     - routed row: chains of 3,694 (``clk``) and 59 (``ring_clk``) flops
+     - with spares (``runs/spares.rst``): placed and routed row, chains
+       of 3,725 flops (22 spares) and 59; top after its clock tree with
+       the routed row, chains of 32,243 and 547. Earlier,
+       routed row: chains of 3,694 (``clk``) and 59 (``ring_clk``) flops
        pass. Routed top with the routed row (``build/flow/sps_top``, each
        chain entering through a top register): chains of 31,981 and 547
        flops pass. An earlier top, placed before the stitch fix, failed on

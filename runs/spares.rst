@@ -13,9 +13,15 @@ the runs of this record, all in one build folder on 4 cores:
   (the synthesis and floorplan were copied from an earlier build of the
   same design, and the stage stamps kept them)
 * row clock tree: ``make FLOW_CORES=4 row-cts``, 1 min 59 s
-* top placement: ``make FLOW_CORES=4 ROW_VIEW_STAGE=place top-place``,
-  14 min 50 s with the placed row's views, synthesis and floorplan
-  included
+* first top placement: ``make FLOW_CORES=4 ROW_VIEW_STAGE=place
+  top-place``, 14 min 50 s with the placed row's views, synthesis and
+  floorplan included
+* row routing and second top placement: ``make FLOW_CORES=4 top-check``,
+  105 min. Without ``ROW_VIEW_STAGE=place`` the target asks for the
+  routed row's views, so it routed the row (detailed route 81 min, 0
+  violations), wrote the views from ``6_final.odb`` and synthesized,
+  floorplanned and placed the top again on them.
+* top clock tree: ``make FLOW_CORES=4 top-cts``, 7 min 34 s
 
 Groups
 ------
@@ -145,8 +151,8 @@ from x = 1.08 to 343.60 um and y = 170.91 to 194.13 um (23.22 um high).
 ``TOP_CELL_AREA`` at ``PLACE_DENSITY`` fills 1717 / 0.60 / 23.22 = 123.2 um
 of it, so the west part up to x = 124.32 um gets groups within 19 um,
 nine of them 13.69 um apart (farthest corner 18.46 um). East of it the
-spine holds few of the top's cells (433 in the placed top, against 8,238
-in the west part), and ``SPARE_SPINE_REACH`` of 39 um gives five groups
+spine holds few of the top's cells (433 in the first placed top, against
+8,238 in the west part), and ``SPARE_SPINE_REACH`` of 39 um gives five groups
 43.86 um apart (farthest corner 33.54 um). The checks allow 40 um there
 (``SPARE_SPINE_LIMIT``). The top gets 14 groups.
 
@@ -160,9 +166,9 @@ ones::
    PASS spare reach: farthest cell 18.64 um from a group, limits 20 um; 0 cells in no zone, up to 0.0 um
    PASS placed utilization: 0.542 with 2413 um2 of cells, 0.538 without the 43.6 um2 of spares, limit 0.65
 
-``make row-spares`` on the placed row and on the row after the clock tree
-(``ROW_SPARE_ODB=.../4_cts.odb``) passes every item. Its figures for the
-placed row::
+``make row-spares`` on the placed row, on the row after the clock tree
+(``ROW_SPARE_ODB=.../4_cts.odb``) and on the routed row passes every
+item. Its figures for the placed row::
 
    FIGURE sps_row.spare_groups 22
    FIGURE sps_row.spare_cells 418
@@ -182,19 +188,44 @@ each spare flop through the tree's buffers reaches the ``clk`` port.
    scan_chains: chain 1: length 59, 59 inversions, 59 flops of sps_row (0 spare), blocks -
    scan_shift: PASS row in 59 s
 
-On the placed top, the floorplan check (``make -f flow/flow.mk
-top-check-odb`` on a copy of ``3_place.odb``) passes every item, and
-``make top-spares`` passes::
+``make scan-shift-row`` on the routed row (``6_final.odb``) passes in
+48 s with the same chains.
 
-   spare_report: sps_top: PASS reach: zone (1.1, 170.9) to (124.3, 194.1): 8238 cells, farthest 18.24 um from a group (...), limit 20 um
-   spare_report: sps_top: PASS reach: zone (124.3, 170.9) to (343.6, 194.1): 433 cells, farthest 32.62 um from a group (place1537), limit 40 um
-   spare_report: sps_top: 1686 cells in no zone, farthest 199.7 um from a group (output394), not judged
+The first placed top passed the floorplan check (``make -f flow/flow.mk
+top-check-odb`` on a copy of its ``3_place.odb``) and ``make
+top-spares``. The second, placed on the routed row's views, passes both
+as well::
+
+   PASS spare groups: 14 groups of 14 planned (9 + 5), 0 incomplete, 27.8 um2
+   PASS spare reach: farthest cell 33.25 um from a group, limits 20/40 um; 1621 cells in no zone, up to 199.5 um
+   spare_report: sps_top: PASS reach: zone (1.1, 170.9) to (124.3, 194.1): 8263 cells, farthest 18.42 um from a group (place1947), limit 20 um
+   spare_report: sps_top: PASS reach: zone (124.3, 170.9) to (343.6, 194.1): 471 cells, farthest 33.25 um from a group (_14952_), limit 40 um
+   spare_report: sps_top: 1621 cells in no zone, farthest 199.5 um from a group (wire603), not judged
    FIGURE sps_top.spare_groups 14
    FIGURE sps_top.spare_area_um2 27.76
-   FIGURE sps_top.spare_share_pct 1.57 of 1768.3 um2
+   FIGURE sps_top.spare_share_pct 1.57 of 1767.9 um2
 
-The stitch put the top's 14 spare flops on chain 0, which links 2,442 of
-the top's flops (2,428 in the earlier build).
+The first placement gave 18.24 um and 32.62 um in the two zones. The
+stitch put the top's 14 spare flops on chain 0, which links 2,442 of the
+top's flops (2,428 in the earlier build).
+
+In the top's clock tree the H-tree hook moved the spare flops' clock pins
+to ``clk_top`` with those of the top's registers. The tree builder found
+1,419 register sinks there (1,405 in the earlier build), the log has no
+ODB-0370, and each of the 14 spare flops is clocked through ``clk_top``::
+
+   spare_05_flop: clknet_leaf_37_clk_top_regs <- ... <- clk_top_regs <- clk_top <- clk_delay2855 <- ... <- clk_root <- clk_trunk <- clk
+
+The spare report passes on the top after the tree too. ``make
+scan-shift-top`` on it, with the routed row, passes in 2 min 18 s::
+
+   scan_chains: chain 0: length 32243, 32243 inversions, 2443 flops of sps_top (14 spare), blocks u_row3,u_row7,u_row6,u_row2,u_row1,u_row5,u_row4,u_row0
+   scan_shift: PASS top in 138 s
+
+The sign-off commands of ``make early-row`` and ``early-top-placed``
+(``signoff run --early``), run on copies of the placed row and the first
+placed top, give ``SIGNOFF PARTIAL`` with lock, placement, exceptions,
+constrained and sdc passing at both levels.
 
 .. list-table:: Row before and after the spares
    :header-rows: 1
@@ -227,6 +258,26 @@ the top's flops (2,428 in the earlier build).
 The starting utilization is unchanged (0.529 planned for the 2261 um2 of
 ``ROW_CELL_AREA``), since the outline is sized before the spares exist.
 
+The routed row passes the spare report (farthest cell 18.65 um) and the
+shares check. Its flow timing (``flow/scripts/report_timing.tcl`` with the
+flow's SPEF, ``func``) is set against the earlier build's routed row:
+
+.. list-table:: Routed row before and after the spares
+   :header-rows: 1
+
+   * - figure
+     - earlier build, no spares
+     - this record
+   * - design cells (``cell_shares.tcl``)
+     - 16,190
+     - 16,248, and 418 spares
+   * - hold-buffer, SLVT and spare shares
+     - 5.07%, 5.28%, 0%
+     - 5.21%, 5.32%, 1.63%
+   * - worst setup at SS, hold at FF (flow)
+     - +6.8 ps, +5.2 ps
+     - +10.8 ps, +4.0 ps
+
 Faults found on the way
 -----------------------
 
@@ -239,7 +290,7 @@ and the report fails on an unconnected one. That database was kept as
 
    spare_report: sps_row: FAIL supplies: supply pins on no net: 792, first spare_00_or4_0/VDD
 
-The first run of ``make spares-bad`` made only seven of its nine faulty
+The first run of ``make spares-bad`` made only five of its seven faulty
 databases. Removing a spare stopped with ODB-0372, since a cell on a
 ``dont_touch`` net cannot be disconnected. The fault script now frees the
 group's tie nets first, as a metal-only change must too.
@@ -275,21 +326,20 @@ time and expects the named failure. All nine are rejected:
    * - ``SPARE_PLAN`` unset
      - ``FAIL plan``
 
-``tests/shares/bad_input.sh`` on the row after the clock tree also renames
-buffers as spares, and the shares check fails with a spare share of 5.65%
-against 3%. Run on the earlier build's placed row, which has no spares,
+``tests/shares/bad_input.sh`` now also renames buffers as spares. On the
+row after the clock tree, and as ``make cell-shares-bad`` on the routed
+row (9 s), the shares check fails on that input with a spare share of
+5.65% against 3%, and on the four older ones as before. Run on the earlier build's placed row, which has no spares,
 the floorplan check fails with ``FAIL spare groups`` (0 of 22).
 
 Not checked
 -----------
 
-At the top, 1,686 cells lie off the spine and are not judged: 248 are
-within 20 um of a group, 529 within 40 um, 836 within 80 um and 73 further
-away, the last mostly port buffers and repeaters at the south edge. The
-cells in the central channel between ``u_row5`` and ``u_row6`` (the ring
-node's registers) are among those 40 to 80 um away. The top was not run
-through its clock tree here, so that its spare flops join ``clk_top`` with
-the top's own registers rests on ``top_htree.tcl``, which moves every
-non-partition clock pin of ``clk`` there. No level with spares has been
-routed, signed off or run through scan shift at the top, and no
-metal-only change has been made.
+At the top, 1,621 cells of the second placement lie off the spine and
+are not judged. Of the 1,686 in the first placement, 248 were within 20 um
+of a group, 529 between 20 and 40 um, 836 between 40 and 80 um and 73
+further away, the last mostly port buffers and repeaters at the south
+edge. The cells of ``u_regs`` in the central channel between ``u_row5``
+and ``u_row6``, at y = 130 to 170 um, are among those 40 to 80 um away.
+Neither level with spares has been signed off, the top has
+not been routed, and no metal-only change has been made.

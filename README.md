@@ -188,9 +188,10 @@ hand-off views written from the same build
 ([doc/integration.rst](doc/integration.rst)).
 
 The flow adds spare cell groups to both levels for metal-only changes
-(22 in each row, 14 along the top's spine). They have been placed at both
-levels and taken through the row's clock tree, but no build with them has
-been signed off ([runs/spares.rst](runs/spares.rst)).
+(22 in each row, 14 along the top's spine). A row with them has been
+routed and a top placed and taken through its clock tree, and scan shift
+passes at both levels, but no build with them has been signed off
+([runs/spares.rst](runs/spares.rst)).
 
 Open: release 1.1 (saturating drop counters) is not signed off, because
 the row's `equiv` check cannot decide eight hash registers that the ECO
