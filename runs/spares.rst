@@ -94,8 +94,9 @@ The NAND2 inputs are tied high and every other gate input and the flop's
 input moved. Gate outputs are left open. Gates, ties and the two tie nets
 are ``dont_touch``. The flop is not, because the tree builder stops on a
 ``dont_touch`` flop (ODB-0370). Its ``CLK`` joins the net of the ``clk``
-port and its ``SE`` the net of ``scan_en``, so the stitch that follows
-puts it on chain 0. The hook also connects every spare's supply pins,
+port, so the stitch that follows puts it on chain 0. Its ``SE`` joins
+``scan_en`` rather than a tie, because the chain could not shift through
+a flop whose enable is held. The hook also connects every spare's supply pins,
 because ``global_connect`` skips ``dont_touch`` cells (ODB-0383).
 
 Grid
@@ -343,3 +344,7 @@ edge. The cells of ``u_regs`` in the central channel between ``u_row5``
 and ``u_row6``, at y = 130 to 170 um, are among those 40 to 80 um away.
 Neither level with spares has been signed off, the top has
 not been routed, and no metal-only change has been made.
+
+``make signoff`` and ``make handoff-1.0.1`` build release 1.0.1's
+databases with the flow, which now adds the spares, so they no longer
+rebuild release 1.0.1 cell for cell. Neither was run here.

@@ -83,10 +83,11 @@ set row_height [[dict get $masters inv] getHeight]
 
 # Create the groups
 # NAND2 inputs are tied high and all others low, so that a NAND2 or a NOR2
-# can serve as an inverter with one input moved. Gates and ties are
-# dont_touch; the flop is not, or the tree builder stops on it (ODB-0370).
-# Supply pins are connected here, because global_connect skips dont_touch
-# cells (ODB-0383).
+# can serve as an inverter with one input moved. The flop's SE follows
+# scan_en, since a tied SE would stop the chain from shifting through it.
+# Gates and ties are dont_touch; the flop is not, or the tree builder stops
+# on it (ODB-0370). Supply pins are connected here, because global_connect
+# skips dont_touch cells (ODB-0383).
 set group 0
 set spare_area 0.0
 foreach anchor $anchors {
