@@ -56,8 +56,8 @@ if {!$cells} {
 
 # Judge the shares
 # The hold-buffer and SLVT shares are of the design's own cells. The spare
-# share is of all cells, and its limit leaves room for half as many groups
-# again as the plan holds.
+# share is of all counted cells, and its limit is about twice what the
+# grid gives a routed row.
 set hold_share [expr {100.0 * $hold_area / $area}]
 set slvt_share [expr {100.0 * $slvt / $cells}]
 set spare_share [expr {100.0 * $spare_area / ($area + $spare_area)}]
