@@ -56,6 +56,9 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.55
+# Routed slews on long buffered nets read up to 14% above the limit of 320 ps
+# that placement-based repair met, so repair aims 20% lower.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 
 # Spare groups
@@ -68,6 +71,7 @@ export SPARE_LIMIT = 20
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = flow/scripts/net_names.tcl
 
 # Clock tree
 export PRE_CTS_TCL = flow/scripts/row_pre_cts.tcl

@@ -55,6 +55,9 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Routed slews on long buffered nets read up to 6% above the limit of 320 ps
+# that placement-based repair met, so repair aims 20% lower.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 
 # Spare groups
@@ -87,7 +90,9 @@ export TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 # Timing repair waits for the hook, which reads the SDC again after the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
-export HOLD_SLACK_MARGIN = 5
+# Sign-off read hold 5.9 ps below the margin on scan_in[0] into the header
+# counter at FF after unit-by-unit synthesis, so repair keeps 8 ps.
+export HOLD_SLACK_MARGIN = 8
 # Sign-off read 9 ps less setup slack at alert_ready than the flow's last
 # estimate, so the tree's repair keeps 20 ps in hand.
 export SETUP_SLACK_MARGIN = 20
