@@ -295,3 +295,70 @@ Bench runs are named by their ``+test`` plusarg in ``designs/sps_top.json``.
        Closed in the clean build of ``7851a01``: top ``SIGNOFF PASS``,
        setup +10.3 ps, flat timing 0 limits missed
        (``runs/closure.rst``).
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (saturating counters in the RTL, synthesis unit by
+unit, spare groups at both levels) was reviewed in the same way before it
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, outcome
+   * - R12-1
+     - Spare scan flops created and marked ``dont_touch`` before the tree:
+       the tree builder stops on a ``dont_touch`` flop (ODB-0370), and the
+       scan stitch and hold repair cannot touch its nets. At about one
+       hold buffer per four scan hops, five of twenty new hops per row
+       would stay negative at FF.
+     - serious
+     - Only spare gates and tie cells are ``dont_touch``. Spare flops are
+       left free through the tree, the stitch and hold repair.
+     - Row taken through the tree and routing with the spares
+       (``runs/spares.rst``, ``runs/release.rst``) and top through its
+       tree: no ODB-0370, every spare flop a ``clk`` leaf and in chain 0.
+       Hold at FF on the routed row with spares: see ``runs/release.rst``.
+       The top has not been routed with spares.
+   * - R12-2
+     - A group of about 12 cells holds one OR4 and one NOR2, so release
+       1.1's change (four OR4, two NOR2, one AO21) takes four groups, the
+       farthest 28 to 60 um from the counter.
+     - moderate
+     - A group holds four OR4 and two NOR2 besides the rest (17 cells and
+       two ties).
+     - ``scripts/spare_report.tcl`` on each level: 22 complete groups in
+       the row, farthest logic cell 18.6 um from a group; 14 at the top
+       (``runs/spares.rst``). Passes.
+   * - R12-3
+     - Placing a spare flop at the nearest ungated leaf puts it beside the
+       ring node on ``ring_clk``, of no use to a ``clk`` register, and
+       stitching by place mixes two asynchronous shift clocks in one
+       chain. No leaf exists yet where the spares are created.
+     - moderate
+     - Every spare flop's clock pin joins ``clk`` before the tree is
+       built, and it is stitched only into a ``clk`` chain.
+     - Scan chain report and scan shift of every chain with the spares
+       in: row chain 0 holds 3,725 flops with 22 spares, and passes, as
+       does the top's chain 0 (``runs/spares.rst``). Passes.
+   * - R12-4
+     - Mapping units apart is judged at placement, where setup differs
+       from the routed figure by 20 to 45 ps, while the row's margin is
+       +5.2 ps, so a split that costs 6 ps shows only after the base is
+       built.
+     - moderate
+     - The trial is judged on the routed, extracted row with ``signoff
+       run --only timing`` against +5.2 ps, and two units that share a
+       failing path are mapped together.
+     - ``runs/synth_trial.rst``: unchanged units give identical netlists.
+       The routed row read -5.8 ps setup and -16.3 ps hold in shift. Both
+       paths start at a row port and end in one unit or in the row's own
+       registers, so no units were merged. The flow now keeps a setup
+       margin and repairs hold on the row strap. Open until the release
+       build.
