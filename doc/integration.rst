@@ -13,7 +13,7 @@ registers are in ``interface.rst``.
 Every figure in this guide comes from release 1.0.1 (commit ``2d6fced``),
 from one fresh clone of that commit: the steps of ``make signoff``,
 ``signoff run --release`` and ``--record`` at both levels, and
-``make handoff`` (at that commit; now ``make handoff-1.0.1``). Both
+``make handoff`` at that commit. Both
 levels gave ``SIGNOFF PASS``, with and without ``--release``
 (``runs/release.rst``, ``runs/handoff.rst``).
 
@@ -23,6 +23,12 @@ placement and clock tree are release 1.0.1's, and its views come from
 ``make handoff``. Where its figures differ from those below, the section
 on functional changes gives both. It is not signed off
 (see Open items).
+
+Release 1.2 is a new build from the same outline with the saturating
+counters in the RTL, synthesis unit by unit and spare groups at both
+levels. It has not had its release build, so none of its figures are
+given here yet (``runs/release.rst``). Its pins, outline, grid and clock
+structure are those of release 1.0.1.
 
 Outline and pins
 ----------------
@@ -293,12 +299,11 @@ and ``chain_1.txt``.
 Views
 -----
 
-``make handoff`` writes release 1.1's views from the ECO databases in
-``build/eco1/flow``, with the IR reports of the ECO sign-off runs
-(``build/signoff/row_eco1`` and ``build/signoff/top_eco1``), into
-``build/handoff``. ``make handoff-1.0.1`` brings both levels to release
-1.0.1's final databases through the flow and writes their views into
-``build/handoff-1.0.1``. ``make handoff-views`` writes them from the
+``make handoff`` brings both levels up to date through the flow and writes
+their views into ``build/handoff``, with the IR reports of the sign-off
+runs in ``build/signoff/row`` and ``build/signoff/top``. Releases 1.0.1 and
+1.1 are handed off by ``make handoff`` at their own commits.
+``make handoff-views`` writes them from the
 databases as they are. It stops before writing anything if a database, the
 H-tree log or a sign-off run is missing. The IR reports are taken from the
 sign-off runs named by ``HANDOFF_ROW_RUN`` and ``HANDOFF_TOP_RUN`` (by
@@ -510,5 +515,10 @@ Release 1.1 is not signed off. Every check passes at both levels but the
 row's ``equiv``, in which signoff 1.6d leaves eight row-hash registers
 that the ECO does not touch undecided, and the top's ``levels``, which
 follows the row's open verdict. ``signoff/pending`` lists it as a fault
-of the tool, and a BDD check of the same miter decides every output
-(``runs/eco1.rst``).
+of the tool at that commit, and a BDD check of the same miter decides
+every output (``runs/eco1.rst``).
+
+Release 1.2 has not had its release build. A routed row of it passed
+setup and hold at sign-off and failed on slew, which the flow's repair
+now targets with a margin, and its top has not been routed with the
+spares (``runs/release.rst``).
