@@ -329,6 +329,27 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - row 0 after detailed routing
      - row 22 groups, 43.6 um2 (1.81% placed), farthest cell 18.64 um; top 14 groups, 27.8 um2 (1.57%)
+   * - synthesis trial: row, release 1.0.1's RTL, unit-by-unit synthesis, routed (``runs/synth_trial.rst``)
+     - row routed; ``signoff --only timing`` fails ``slack``
+     - sign-off -5.8 / -28.2
+     - sign-off -16.3 (shift, ``row_id``)
+     - 0
+     - 0
+     - 16,859, 2,622.3 um2
+   * - trial top: unit-by-unit synthesis, release 1.0.1's row views, no spares (``runs/release.rst``)
+     - top routed; ``signoff --only timing`` fails ``slack``, ``electrical`` (slew) and ``parasitics`` (three nets named like cells)
+     - sign-off +17.0
+     - sign-off -0.9
+     - 8,943 at the rows' clock pins, as before
+     - 0
+     - 11,913, 1,939.3 um2
+   * - release 1.2 row trial: new RTL, unit-by-unit synthesis, spares, setup margin and strap hold repair (``runs/release.rst``)
+     - row routed and signed off; ``slack`` passes, ``electrical`` fails (slew)
+     - sign-off +11.4
+     - sign-off +7.2
+     - 0
+     - 0
+     - 16,682 (418 spare), 2,614.6 um2
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,
@@ -343,5 +364,6 @@ Pictures and timing excerpts of the placed designs:
 ``sps_top_place_timing.txt``. In the pictures the register files are dark
 blue with their pin edge in yellow, flops green, other cells grey, M6
 straps red and the top's M6 bands pink. ``sps_row_spares.png`` is the
-placed row of ``runs/spares.rst``, with the spare cells in magenta and a
-frame around each group.
+placed row of the release 1.2 row trial (``97d7d62``), with the spare
+cells in magenta and a frame around each group
+(``make -f flow/flow.mk row-spares-picture``).

@@ -1,6 +1,105 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is a new base built from the frozen outline with the same
+limits. It changes three things against release 1.0.1:
+
+* The saturating ``DROPPED`` and ``TDROP`` counters of release 1.1 are in
+  ``rtl/`` (``4749609``), with the model's tests, the ``drop_saturate``
+  bench run in both bench suites, and 14 hand-written mutants of the
+  changed lines (``make drop-mutants``, in CI). Nothing else in the RTL
+  changed, so release 1.2 behaves at its ports and registers as release
+  1.1 does.
+* Each unit below a level's top module is synthesized on its own and the
+  level is flattened after mapping (``runs/synth_trial.rst``).
+* Both levels carry spare groups for metal-only changes, 22 in each row
+  and 14 along the top's spine (``runs/spares.rst``).
+
+Its release build has not been run. The commands are those of release
+1.0.1, from a fresh clone with an empty build folder and the locked limits
+beside it::
+
+   make signoff FLOW_CORES=8 SIGNOFF_CORES=4
+   signoff run signoff/sps_row.toml --release -j 4 --out build/release/row
+   signoff run signoff/sps_top.toml --release -j 4 --out build/release/top
+   signoff run signoff/sps_row.toml --record -j 4 --out build/record/row
+   signoff run signoff/sps_top.toml --record -j 4 --out build/record/top
+   make handoff FLOW_CORES=8
+
+Trial runs
+~~~~~~~~~~
+
+Three routed trials were made before the release build, each in a clone
+of its commit with a build folder of its own:
+
+* the row with release 1.0.1's RTL and the new synthesis (``930d463``,
+  ``runs/synth_trial.rst``);
+* the top with the new synthesis, on release 1.0.1's routed row views and
+  without spares (``930d463``);
+* the row with release 1.2's RTL, the new synthesis, the spares and the
+  row's flow fixes of ``49aedc7`` (``97d7d62``), followed by the row's
+  whole sign-off run, scan shift, cell shares and spare report.
+
+The routed trial top, read by ``signoff run signoff/sps_top.toml --only
+timing``, gave setup +17.0 ps and hold -0.9 ps (``scan_in[0]`` into
+``u_header.header_count[9]`` at FF). It also failed ``electrical`` on 36
+to 51 pins over the 320 ps slew limit and ``parasitics`` on three nets
+that share their names with repeaters (``input298_repeat1938`` and two
+more), whose SPEF nodes then read as pins of those cells. The release 1.2
+row failed ``electrical`` the same way (30 to 34 pins, worst 364.9 ps at
+FF, all loads of one buffered net in ``u_pipe`` with 85 loads). The flow
+now repairs slew 20% below the limit at both levels, renames such nets
+before the final database is written, and keeps an 8 ps hold margin at
+the top (``c5123d9``). These fixes have not yet been taken through
+routing.
+
+.. list-table:: Release 1.2 row (trial) against release 1.0.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.2 row trial
+     - run
+   * - row setup, worst mode and corner
+     - +5.2 ps
+     - +11.4 ps (``func`` SS)
+     - row sign-off runs
+   * - row hold
+     - +3.3 ps
+     - +7.2 ps (FF)
+     - row sign-off runs
+   * - row cells, routed
+     - 16,190
+     - 16,682, 418 of them spare
+     - ``scripts/cell_shares.tcl``
+   * - spare share of cell area
+     - none
+     - 1.64%
+     - ``scripts/cell_shares.tcl``
+   * - hold buffers
+     - 5.07%
+     - 5.25%
+     - ``scripts/cell_shares.tcl``
+   * - SLVT share of cells
+     - 5.28%
+     - 15.96%
+     - ``scripts/cell_shares.tcl``
+   * - top setup and hold
+     - +10.3 ps, +4.3 ps
+     - +17.0 ps, -0.9 ps (trial top, no spares)
+     - ``--only timing``
+   * - top cells, hold buffers, SLVT
+     - 12,207, 6.95%, 13.95%
+     - 11,913, 5.75%, 18.40% (trial top, no spares)
+     - ``scripts/cell_shares.tcl``
+
+IR drop, power, clock skew, insertion delay and tap spread of release 1.2
+are not measured yet: the top has not been routed with spares, and flat
+timing needs it.
+
 Release 1.1
 -----------
 
