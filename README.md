@@ -15,7 +15,7 @@ macros in all.
 | 1.0 | `cb1c8d8` | first build from the frozen outline | not signed off: top setup -2.7 ps on one path | [runs/release.rst](runs/release.rst) |
 | 1.0.1 | `2d6fced` | top ECO stage: 13 hold buffers take their LVT twin | **signed off**: `SIGNOFF PASS` at both levels, with `--release` and `lock` judged, in one clean build | [runs/release.rst](runs/release.rst), [runs/handoff.rst](runs/handoff.rst) |
 | 1.1 | `5c92907` | `DROPPED` and `TDROP` saturate, by an all-layer ECO on 1.0.1's databases | not signed off: the row's `equiv` leaves eight untouched hash registers undecided (a fault of signoff 1.6d) | [runs/eco1.rst](runs/eco1.rst), [runs/release.rst](runs/release.rst) |
-| 1.2 | this commit | new base: saturating counters in the RTL, synthesis unit by unit, spare cells at both levels | not built yet | [runs/release.rst](runs/release.rst) |
+| 1.2 | this commit | new base: saturating counters in the RTL, synthesis unit by unit, spare cells at both levels | not signed off: its release build has not been run (trial runs only) | [runs/release.rst](runs/release.rst) |
 
 Each release builds from its own commit with `make signoff` and
 `make handoff` (see [runs/release.rst](runs/release.rst)). The targets
