@@ -344,7 +344,7 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 0
      - 11,913, 1,939.3 um2
    * - release 1.2 row trial: new RTL, unit-by-unit synthesis, spares, setup margin and strap hold repair (``runs/release.rst``)
-     - row routed and signed off; ``slack`` passes, ``electrical`` fails (slew)
+     - row routed; its sign-off run gives ``SIGNOFF FAIL`` (27 passed; ``electrical`` on slew, ``record`` on three synthesis figures); ``slack`` passes
      - sign-off +11.4
      - sign-off +7.2
      - 0

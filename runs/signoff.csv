@@ -6,15 +6,15 @@ sps_row,bench_scrub_cycles,30722
 sps_row,cell_area_um2,2660.38
 sps_row,core_area_um2,11718.1
 sps_row,die_area_um2,12237.6
-sps_row,excepted_endpoints,429
+sps_row,excepted_endpoints,77
 sps_row,exceptions,9
 sps_row,hold_slack_ns,0.003335
 sps_row,max_delays_ns,0.833
 sps_row,period_ns,0.833
 sps_row,power_mw,52.2652
 sps_row,setup_slack_ns,0.005237
-sps_row,synth_cells,13500
-sps_row,timed_endpoints,17464
+sps_row,synth_cells,14045
+sps_row,timed_endpoints,16836
 sps_row,wire_length_um,104498
 sps_row-eco1,bench_alert_latency_cycles,20
 sps_row-eco1,bench_contended_latency_cycles,24
