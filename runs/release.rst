@@ -49,8 +49,7 @@ signoff/sps_row.toml -j 6``, 90 min) ended::
    SIGNOFF FAIL sps_row (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``slack`` passed (setup +11.4 ps, hold +7.2 ps), as did ``equiv`` (6 of 6
-items, 55 s: the same synthesis is both sides, so no hash register was left
-undecided), ``mutants`` (90%, control 100%), ``power`` (52.03 mW), ``ir``
+items), ``mutants`` (90%, control 100%), ``power`` (52.03 mW), ``ir``
 (0.32%), ``drc``, ``lvs`` and ``gatesim``. Scan shift passed on both chains
 (chain 0 holds 3,557 flops, 22 of them spares), and so did the cell shares
 and the spare report on the routed row. ``record`` failed on three figures
