@@ -324,8 +324,8 @@ was built.
      - Row taken through the tree and routing with the spares
        (``runs/spares.rst``, ``runs/release.rst``) and top through its
        tree: no ODB-0370, every spare flop a ``clk`` leaf and in chain 0.
-       Hold at FF on the routed row with spares: see ``runs/release.rst``.
-       The top has not been routed with spares.
+       Row sign-off with spares: hold +7.2 ps at FF, scan shift passes
+       (``runs/release.rst``). The top has not been routed with spares.
    * - R12-2
      - A group of about 12 cells holds one OR4 and one NOR2, so release
        1.1's change (four OR4, two NOR2, one AO21) takes four groups, the
@@ -360,5 +360,6 @@ was built.
        The routed row read -5.8 ps setup and -16.3 ps hold in shift. Both
        paths start at a row port and end in one unit or in the row's own
        registers, so no units were merged. The flow now keeps a setup
-       margin and repairs hold on the row strap. Open until the release
-       build.
+       margin and repairs hold on the row strap, and the release 1.2 row
+       then read setup +11.4 ps and hold +7.2 ps (``runs/release.rst``).
+       Open until the release build.
