@@ -342,9 +342,9 @@ of a group, 529 between 20 and 40 um, 836 between 40 and 80 um and 73
 further away, the last mostly port buffers and repeaters at the south
 edge. The cells of ``u_regs`` in the central channel between ``u_row5``
 and ``u_row6``, at y = 130 to 170 um, are among those 40 to 80 um away.
-Neither level with spares has been signed off, the top has
-not been routed, and no metal-only change has been made.
+Neither level with spares has been signed off (the release 1.2 row's
+sign-off run failed on slew and record, ``runs/release.rst``), the top has
+not been routed with them, and no metal-only change has been made.
 
-``make signoff`` and ``make handoff-1.0.1`` build release 1.0.1's
-databases with the flow, which now adds the spares, so they no longer
-rebuild release 1.0.1 cell for cell. Neither was run here.
+``make signoff`` and ``make handoff`` now build release 1.2. Releases 1.0.1
+and 1.1 are built from their own commits.
