@@ -80,3 +80,20 @@ fail, as well as on the design.
      - a missing config, a missing sourced script, a directory as an RTL
        file, a hook that fits no stage, ``openroad`` off the path and a
        missing action each exit 1 and remove nothing
+   * - ``scripts/synth_trial.sh``
+     - release 1.0.1's RTL against release 1.1's change, and release 1.2's
+       RTL against the wrapping counters: only ``sps_row_regs`` and
+       ``sps_top_table`` differ, and the nine other modules are identical
+       (``runs/synth_trial.rst``)
+     - the same run with ``sps_top_table`` left out of the changed modules
+       fails on it (``FAIL expected identical``) and exits 1
+   * - ``scripts/drop_saturate_base.sh``
+     - ``drop_saturate`` fails on a copy with release 1.0.1's wrapping
+       counters and the eleven other bench runs pass, so the check passes
+     - a patch that only removes a comment leaves the bench passing, and a
+       patch that does not apply, each exit 1
+   * - ``scripts/drop_mutants.sh``
+     - all 14 hand-written mutants of the hold conditions caught by
+       ``drop_saturate``, and the unmutated RTL passes (in CI)
+     - a trial list with an equivalent mutant and a line not in the RTL
+       gives ``FAIL 1 survived, 1 not run, of 2`` and exits 1
