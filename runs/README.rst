@@ -336,7 +336,7 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 0
      - 0
      - 16,859, 2,622.3 um2
-   * - trial top: unit-by-unit synthesis, release 1.0.1's row views, no spares (``runs/release.rst``)
+   * - trial top: unit-by-unit synthesis, release 1.0.1's row views, no spares, 6 cores (``runs/release.rst``)
      - top routed; ``signoff --only timing`` fails ``slack``, ``electrical`` (slew) and ``parasitics`` (three nets named like cells)
      - sign-off +17.0
      - sign-off -0.9
