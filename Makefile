@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD ?= build
 
-.PHONY: all test ci ci-function-top ci-function-row ci-drop-mutants ci-flow model-test cases cases-check elab-check \
+.PHONY: all test ci ci-function-top ci-function-row ci-coverage-top ci-drop-mutants ci-flow model-test cases cases-check elab-check \
         fourstate bench bench-row bench-top bench-mutants drop-mutants drop-saturate-base coverage-top early early-row early-top early-top-placed \
         floorplan-check place signoff flat-timing scan-shift scan-shift-row scan-shift-top scan-shift-bad \
         cell-shares cell-shares-bad spares spares-bad clean
@@ -58,7 +58,7 @@ drop-saturate-base:
 	OUT=$(BUILD)/drop_saturate_base RUN=$(BUILD)/signoff/drop_saturate_base SIGNOFF=$(SIGNOFF) \
 	  SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/drop_saturate_base.sh
 
-# Coverage of the top on its own, run in the row's lane so that the top's lane keeps its length
+# Coverage of the top on its own
 coverage-top:
 	$(SIGNOFF) run signoff/sps_top.toml --only lock,design,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/coverage_top
 
@@ -163,13 +163,17 @@ floorplan-check: row-check
 # Quick checks that need no layout
 test: model-test cases-check elab-check fourstate bench
 
-# Continuous integration: three lanes side by side
+# Continuous integration: five lanes side by side
+# The two longest lanes get the most cores, and the top's coverage has a
+# lane of its own, so that no lane runs two sign-off runs in turn.
 ci-function-top: model-test cases-check elab-check fourstate
-	$(MAKE) bench-mutants
+	$(MAKE) SIGNOFF_CORES=5 bench-mutants
 
 ci-function-row:
-	$(MAKE) bench-row
-	$(MAKE) coverage-top
+	$(MAKE) SIGNOFF_CORES=4 bench-row
+
+ci-coverage-top:
+	$(MAKE) SIGNOFF_CORES=3 coverage-top
 
 ci-drop-mutants:
 	$(MAKE) drop-mutants
@@ -180,7 +184,7 @@ ci-flow:
 	$(MAKE) FLOW_CORES=6 ROW_VIEW_STAGE=place early-top
 
 ci:
-	$(MAKE) -j4 --output-sync=target ci-function-top ci-function-row ci-drop-mutants ci-flow
+	$(MAKE) -j5 --output-sync=target ci-function-top ci-function-row ci-coverage-top ci-drop-mutants ci-flow
 
 # Both levels through placement
 place: row-check top-check early-row early-top-placed

@@ -74,15 +74,17 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs four lanes side by side: the model's tests, the vector check, the
+It runs five lanes side by side: the model's tests, the vector check, the
 elaboration check at `BITMAP_W` 16, 32 and 64, the four-state reset run, and
 `signoff --only lock,design,bench,mutants` on the top; the bench with
-coverage on the row and coverage on the top; the drop counters' own
-mutants (`make drop-mutants`); and the row flow through placement with
-the spare groups and the floorplan check, `signoff --early` on the placed
-row, the placed row's views, the top's synthesis and `signoff --early` on
-the top's netlist. Trials in a fresh clone with an empty HOME took 21
-minutes, and 35 to 53 minutes while other runs loaded the machine.
+coverage on the row; coverage on the top; the drop counters' own mutants
+(`make drop-mutants`); and the row flow through placement with the spare
+groups and the floorplan check, `signoff --early` on the placed row, the
+placed row's views, the top's synthesis and `signoff --early` on the top's
+netlist. With four lanes, where the row's bench and the top's coverage ran
+in turn, CI took 60 minutes at `130209a`. A trial of `676265e` in a fresh
+clone with an empty HOME took 70 minutes while other runs loaded the
+machine, and that lane was its longest (45 and 24 minutes).
 
 Other targets:
 
