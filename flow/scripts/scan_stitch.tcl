@@ -162,5 +162,22 @@ foreach {chain clock} {0 clk 1 ring_clk} {
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
+
+  # Receive scan_in through a port buffer next to its pin
+  # The port had no load when the flow buffered the ports, so it got no
+  # buffer there, and a hold buffer that repair may or may not add is no
+  # port buffer to count on.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set chain_net [$port getNet]
+  $chain_net rename "scan_in${chain}_chain"
+  $port disconnect
+  set port_net [odb::dbNet_create $block scan_in${chain}_port]
+  $port connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in${chain}_buffer]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $chain_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   utl::info FLW 932 "Scan stitch: chain $chain on $clock links [llength $order] flops, last [[lindex $order end] getName]."
 }

@@ -1,4 +1,4 @@
-# Top ECO on the routed database: faster Vt on setup-short paths
+# Top ECO on the routed database: faster Vt on setup-short paths and slow slews
 
 proc top_eco_twin {master_name} {
   if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} {
@@ -125,6 +125,64 @@ proc top_eco_vt {setup_margin hold_margin max_swaps} {
   return $log
 }
 
+# Faster Vt for the drivers of pins near the slew limit
+# Detailed routing left a few long nets slower than the repair's estimate
+# at global route (328.5 ps at one inverter input against 320 ps). Only the
+# driver's flavour changes, so no wire moves.
+proc top_eco_slew {target hold_margin} {
+  set block [ord::get_db_block]
+  set tried {}
+  set log {}
+  set over {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $target} {
+      lappend over [list $pin $slew]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 1 $over] {
+    lassign $entry pin slew
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $tried $name]} {
+      continue
+    }
+    dict set tried $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set old [$inst getMaster]
+    set twin [top_eco_twin [$old getName]]
+    if {$twin eq ""} {
+      utl::warn FLW 1209 [format "Top ECO: %s at %.1f ps, and its driver %s has no faster twin." \
+        [get_full_name $pin] $slew $name]
+      continue
+    }
+    set hold_before [top_eco_hold $cell]
+    $inst swapMaster $twin
+    set hold_after [top_eco_hold $cell]
+    if {$hold_after < $hold_margin && $hold_after < $hold_before} {
+      $inst swapMaster $old
+      utl::warn FLW 1209 [format "Top ECO: %s kept as %s for hold (%.1f to %.1f ps), %s stays at %.1f ps." \
+        $name [$old getName] $hold_before $hold_after [get_full_name $pin] $slew]
+      continue
+    }
+    set line [format "%s %s -> %s, slew at %s %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+      $name [$old getName] [$twin getName] [get_full_name $pin] $slew [get_property $pin slew_max] \
+      $hold_before $hold_after]
+    lappend log [list $name [$old getName] [$twin getName] $line]
+    utl::info FLW 1210 "Top ECO: $line"
+  }
+  utl::info FLW 1211 [format "Top ECO: %d input pins over %.0f ps, %d drivers swapped." \
+    [llength $over] $target [llength $log]]
+  return $log
+}
+
 if {[info exists ::env(TOP_ECO_SEARCH)]} {
   # Search session
   # Extraction runs in this session alone and nothing is written from it:
@@ -142,6 +200,7 @@ if {[info exists ::env(TOP_ECO_SEARCH)]} {
   utl::info FLW 1200 [format "Top ECO: before, worst setup %.1f ps (slow), worst hold %.1f ps (fast)." \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
   set eco_log [top_eco_vt $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_MAX_SWAPS)]
+  lappend eco_log {*}[top_eco_slew $::env(TOP_ECO_SLEW_PS) $::env(TOP_ECO_HOLD_MARGIN)]
   set eco_list [open $::env(TOP_ECO_SEARCH) w]
   foreach swap $eco_log {
     puts $eco_list [list [lindex $swap 0] [lindex $swap 1] [lindex $swap 2]]

@@ -115,6 +115,9 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/top_pre_final.tcl
 # ECO on the routed database (flow/scripts/top_eco.tcl, in the final
 # report's hook): Vt swaps on paths with less setup slack than this at the
 # slow corner, in ps, keeping hold through each swapped cell above its margin.
+# Then the same swap on the driver of each input pin whose slew is over
+# TOP_ECO_SLEW_PS, 30 ps under the 320 ps limit.
 export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 5
 export TOP_ECO_MAX_SWAPS = 200
+export TOP_ECO_SLEW_PS = 290
