@@ -78,8 +78,11 @@ export PRE_CTS_TCL = flow/scripts/row_pre_cts.tcl
 # Timing repair waits for the hook, which reads the SDC again after the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-# Hold inside the row reads up to 6 ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the row reads up to 6 ps worse in flat timing than alone,
+# and sign-off reads it about 5 ps below the flow (release 1.2 build: flow
+# margin 10, row sign-off +4.7 ps, flat +0.5 ps at FF in u_row2's report
+# FIFO).
+export HOLD_SLACK_MARGIN = 14
 # Sign-off read the chain_in_valid paths 6.1 ps below the flow's last
 # estimate, so repair keeps 15 ps in hand.
 export SETUP_SLACK_MARGIN = 15
