@@ -55,16 +55,20 @@ foreach net_name {VDD VSS} {
     set x_min [$box xMin]
     set x_max [$box xMax]
     foreach end {low high} {
-      # The rail that lies just beyond or at the strap's end
+      # The outermost rail that lies just beyond or at the strap's end
+      # Two rails can qualify at an end. Taking the one that came last left
+      # the spine's top rail without a stack on every strap, and two clock
+      # buffers on it gave the top's worst drop (1.74% in the release 1.2
+      # build).
       set rail_y ""
       foreach rail $rails {
         if {[$rail xMin] > $x_min || [$rail xMax] < $x_max} continue
         set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
         if {$end eq "low" && $y >= [$box yMin] - $pitch && $y < [$box yMin] + $margin} {
-          set rail_y $y
+          if {$rail_y eq "" || $y < $rail_y} { set rail_y $y }
         }
         if {$end eq "high" && $y <= [$box yMax] + $pitch && $y > [$box yMax] - $margin} {
-          set rail_y $y
+          if {$rail_y eq "" || $y > $rail_y} { set rail_y $y }
         }
       }
       if {$rail_y eq ""} continue
