@@ -321,11 +321,13 @@ was built.
      - serious
      - Only spare gates and tie cells are ``dont_touch``. Spare flops are
        left free through the tree, the stitch and hold repair.
-     - Row taken through the tree and routing with the spares
-       (``runs/spares.rst``, ``runs/release.rst``) and top through its
-       tree: no ODB-0370, every spare flop a ``clk`` leaf and in chain 0.
-       Row sign-off with spares: hold +7.2 ps at FF, scan shift passes
-       (``runs/release.rst``). The top has not been routed with spares.
+     - Release build of ``130209a`` (``runs/release.rst``): both levels
+       through the tree and routing with the spares, no ODB-0370 in
+       either tree log, every spare flop a ``clk`` leaf and in chain 0.
+       Row sign-off hold +4.7 ps at FF and ``SIGNOFF PASS``; top
+       ``slack`` passes (hold @@TOPHOLD@@ at FF), flat hold +0.5 ps at FF.
+       Passes. The top failed on other items, so the release is not
+       signed off.
    * - R12-2
      - A group of about 12 cells holds one OR4 and one NOR2, so release
        1.1's change (four OR4, two NOR2, one AO21) takes four groups, the
@@ -345,8 +347,10 @@ was built.
      - Every spare flop's clock pin joins ``clk`` before the tree is
        built, and it is stitched only into a ``clk`` chain.
      - Scan chain report and scan shift of every chain with the spares
-       in: row chain 0 holds 3,725 flops with 22 spares, and passes, as
-       does the top's chain 0 (``runs/spares.rst``). Passes.
+       in, on the release build of ``130209a``: the row's chain 0 holds
+       3,557 flops with 22 spares and chain 1 (``ring_clk``) 59 with
+       none, and the top's chain 0 @@TOPCHAIN@@. Scan shift passes at both
+       levels (``runs/release.rst``). Passes.
    * - R12-4
      - Mapping units apart is judged at placement, where setup differs
        from the routed figure by 20 to 45 ps, while the row's margin is
@@ -361,5 +365,7 @@ was built.
        paths start at a row port and end in one unit or in the row's own
        registers, so no units were merged. The flow now keeps a setup
        margin and repairs hold on the row strap, and the release 1.2 row
-       then read setup +11.4 ps and hold +7.2 ps (``runs/release.rst``).
-       Open until the release build.
+       then read setup +11.4 ps and hold +7.2 ps. In the release build
+       of ``130209a``, with the slew margin as well, it read +4.0 ps,
+       1.2 ps under release 1.0.1, and +4.7 ps, with ``SIGNOFF PASS``
+       (``runs/release.rst``). Passes.

@@ -26,9 +26,10 @@ on functional changes gives both. It is not signed off
 
 Release 1.2 is a new build from the same outline with the saturating
 counters in the RTL, synthesis unit by unit and spare groups at both
-levels. It has not had its release build, so none of its figures are
-given here yet (``runs/release.rst``). Its pins, outline, grid and clock
-structure are those of release 1.0.1.
+levels. Its pins, outline, grid and clock structure are those of release
+1.0.1. It is not signed off, so its figures are not given here: its
+release build failed at the top, and its fixes wait for the next build
+(``runs/release.rst``).
 
 Outline and pins
 ----------------
@@ -445,7 +446,7 @@ every metal mask that those nets use therefore change.
 Releases 1.0.1 and 1.1 have no spare cells, so their next change is
 all-layer too. The flow now adds spare groups to both levels after global
 placement, and a build from it carries them (``runs/spares.rst``). No
-such build has been signed off. Each group contains two INV,
+such build has been signed off yet. Each group contains two INV,
 two BUF, two NAND2, two NOR2, one AOI22, one OAI22, one AO21, one XOR2,
 four OR4 and one scan flop, with a tie-high and a tie-low cell, in
 instances named ``spare_NN_ROLE`` (``spare_07_nand2_1``). Each row has 22
@@ -518,7 +519,13 @@ follows the row's open verdict. ``signoff/pending`` lists it as a fault
 of the tool at that commit, and a BDD check of the same miter decides
 every output (``runs/eco1.rst``).
 
-Release 1.2 has not had its release build. A routed row of it passed
-setup and hold at sign-off and failed on slew, which the flow's repair
-now targets with a margin, and its top has not been routed with the
-spares (``runs/release.rst``).
+Release 1.2 is not signed off. In its release build (commit
+``130209a``) the row gave ``SIGNOFF PASS`` and passed every own step, and
+the top failed ``electrical`` and ``ir``: ``scan_in[0]`` and
+``scan_in[1]`` met their head flops with no port buffer, one inverter
+input read 328.5 ps against the 320 ps slew limit, and VDD dropped 1.74%
+against 1.5% on the spine's top rail, which had no stacks to its M5
+straps. The flow now buffers both ports, the top's ECO stage swaps the
+driver of a slow slew to its faster Vt twin, and the grid hook joins that
+rail. These fixes have not yet been taken through a whole build
+(``runs/release.rst``).

@@ -350,6 +350,27 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 0
      - 0
      - 16,682 (418 spare), 2,614.6 um2
+   * - release 1.2 build of ``130209a``, ``make signoff`` from a fresh clone (``runs/release.rst``)
+     - both levels routed; row ``SIGNOFF PASS`` (also ``--release``), top ``SIGNOFF FAIL`` on ``ir`` (1.74% VDD) and ``electrical`` (``scan_in`` port buffers, one slew)
+     - sign-off row +4.0, top +14.4
+     - sign-off row +4.7, top +4.1; flat +0.5
+     - row 0; top 9,197 at the rows' clock pins
+     - 0 at both levels
+     - row 16,849 (418 spare), 2,665.1 um2; top 12,212 (266 spare), 1,999.3 um2
+   * - placement of ``3d41588`` (``make place``, 4 cores)
+     - both levels placed with a port buffer on each ``scan_in``; floorplan checks and ``signoff --early`` pass
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - row of ``d5e6413``: ``scan_in`` port buffers, hold margin 14 ps, 6 cores (``runs/release.rst``)
+     - row routed; ``signoff --only timing`` passes, ``electrical`` included
+     - sign-off +20.8
+     - sign-off +8.8 (FF)
+     - 
+     - 0
+     - 17,280 (418 spare), 2,704.4 um2 with spares; hold buffers 6.80%
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

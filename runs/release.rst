@@ -18,16 +18,312 @@ limits. It changes three things against release 1.0.1:
 * Both levels carry spare groups for metal-only changes, 22 in each row
   and 14 along the top's spine (``runs/spares.rst``).
 
-Its release build has not been run. The commands are those of release
-1.0.1, from a fresh clone with an empty build folder and the locked limits
-beside it::
+Release 1.2 is not signed off. Its release build, from a fresh clone of
+``130209a``, passed every check and step at the row, but the top failed
+``electrical``, on two ports without a port buffer and one pin 8.5 ps
+over the slew limit, and ``ir``, at 1.74% against 1.5% on one rail of the
+spine. The fixes (``3d41588``, ``e6352e1``) were checked through
+placement and on copies of that build's routed top, and a larger row hold
+margin (``d5e6413``) follows from its flat timing. The next release build
+starts from them. ``signoff/pending`` lists the top's two misses with
+their figures until a build passes them.
 
-   make signoff FLOW_CORES=8 SIGNOFF_CORES=4
+Release build
+~~~~~~~~~~~~~
+
+The build ran on 2026-12-26 in a fresh clone of ``130209a`` with an empty
+build folder and the locked limits beside it, so that ``signoff`` judged
+``lock``::
+
+   make signoff FLOW_CORES=8 SIGNOFF_CORES=6
    signoff run signoff/sps_row.toml --release -j 4 --out build/release/row
-   signoff run signoff/sps_top.toml --release -j 4 --out build/release/top
-   signoff run signoff/sps_row.toml --record -j 4 --out build/record/row
+   signoff run signoff/sps_row.toml --record -j 3 --out build/record/row
+   signoff run signoff/sps_top.toml --release -j 5 --out build/release/top
    signoff run signoff/sps_top.toml --record -j 4 --out build/record/top
    make handoff FLOW_CORES=8
+
+Each level's ``--release`` and ``--record`` runs started beside ``make
+signoff`` as soon as that level was built and, for the top, the row's
+sign-off run had passed. The ``--record`` runs ran in a second clone of
+the same commit that shared the build folder, so that the record checks of
+``make signoff`` compared with the committed ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``signoff run signoff/sps_row.toml`` in ``make signoff``
+     - ``SIGNOFF PASS sps_row: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/sps_row.toml --release`` (21:59 to 00:45)
+     - ``SIGNOFF PASS sps_row: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/sps_row.toml --record`` (21:59 to 01:01)
+     - ``SIGNOFF PASS sps_row: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/sps_top.toml`` in ``make signoff``
+     - ``SIGNOFF FAIL sps_top (not signed off): 28 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``signoff run signoff/sps_top.toml --release`` (22:43)
+     - stopped at 23:03, once ``electrical`` had failed as in the run above, to free its cores for the fixes' checks
+   * - ``signoff run signoff/sps_top.toml --record`` (22:43)
+     - not ended when this record was written (past ``ir`` and ``electrical``, both failed as above); the top's part of ``runs/signoff.csv`` stays release 1.0.1's, against which this build's ``record`` check passed
+
+``lock`` passed in every run (``2 of 2 items passed``). ``record`` passed
+in both sign-off runs of ``make signoff`` against the committed record,
+the top's with a cell area of 2,003.5 um2 against 1,971.9 um2 (+1.6%,
+within 2%). The row's ``--record`` run renewed the row's part of
+``runs/signoff.csv``. The rows of the release 1.1 ECO configurations,
+which this commit no longer has, were removed from it.
+
+The top's failing items::
+
+   FAIL  electrical   10 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst _59_/A 0.3285 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst _59_/A 0.3285 ns (at most 0.32)
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1]
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 1.7384 % (at most 1.5), 12.2 mV at clkbuf_leaf_61_clk_top_regs (33.21, 194.13)
+
+.. list-table:: Steps of make signoff, from ``build/status``
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - ``row_signoff``
+     - passed: setup +4.0 ps (``func``, SS), hold +4.7 ps (FF), IR 0.37%, 51.86 mW, mutants 90% (control 100%)
+     - 5,192
+   * - ``row_scan_shift``
+     - passed: chains of 3,557 (``clk``, 22 spare flops) and 59 (``ring_clk``) flops
+     - 95
+   * - ``row_cell_shares``
+     - passed: hold buffers 5.72% of cell area, SLVT 15.86% of cells, spares 1.64%
+     - 3
+   * - ``row_spares``
+     - passed: 22 groups of 22, farthest logic cell 18.66 um from a group
+     - 7
+   * - ``fourstate``
+     - passed, both resets released together and the ring 1 us later
+     - 115
+   * - ``top_signoff``
+     - failed: ``ir`` and ``electrical``; setup +14.4 ps (``func``, SS), hold +4.1 ps (SS), 420.2 mW, mutants 86.7% (control 95%), DRC and LVS pass
+     - 8,654
+   * - ``top_scan_shift``
+     - passed: chains of 30,899 (2,443 top flops, 14 spare, and eight rows) and 547 flops
+     - 176
+   * - ``top_cell_shares``
+     - passed: hold buffers 7.12% (1,398 buffers), SLVT 17.66%, spares 1.39%
+     - 2
+   * - ``top_spares``
+     - passed: 14 groups of 14, farthest cell 18.49 um from a group in the west zone and 33.31 um in the east zone
+     - 5
+   * - ``flat_timing``
+     - passed, 0 limits missed: setup +14.4 ps (SS), hold +0.5 ps (FF), tap spread 4.5 ps, skew 50.4 ps and insertion 432.7 ps at SS
+     - 666
+
+The mutant survivors at both levels are those of release 1.0.1's release
+runs (top 5, 19, 20, 21 and 97, row 6, 10 and 12). ``runs/bench.rst``
+gives the reason for each, under the numbers of an earlier draw.
+
+Where the time went
+^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` ran from 19:37 to 01:22 UTC (20,658 s, 5.7 h) and exited
+with an error for the top's sign-off step alone, against 2.7 h for
+release 1.0.1's first build. Its critical path is one level after the
+other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - from, to
+     - minutes
+   * - row flow (detailed routing 42 min)
+     - 19:37 to 20:33
+     - 56
+   * - top flow (global routing 12 min, detailed routing 95 min, final report with the ECO search 5 min)
+     - 20:34 to 22:43
+     - 128
+   * - top sign-off run, 6 cores (``drc`` on 259 windows ended last, at 8,648 s)
+     - 22:43 to 01:08
+     - 144
+   * - top steps (scan shift, shares, spares, flat timing)
+     - 01:08 to 01:22
+     - 14
+
+The row's sign-off run (87 min) ran beside the top's flow and is off the
+critical path. From 22:43 the top's sign-off run shared the machine with
+the top's ``--release`` and ``--record`` runs and the row's, 22 threads
+on 15 cores (load average 20), and it took 144 min where release 1.0.1's
+took 65 min alone. The next build will start the ``--release`` and
+``--record`` runs once ``make signoff`` has ended.
+
+Port buffers on scan_in
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow buffers the ports before global placement, and the scan stitch
+runs after it, so ``scan_in[0]`` and ``scan_in[1]`` had no load when the
+ports were buffered and got no buffer. In release 1.0.1 and in the trial
+top each of them reached a hold buffer that hold repair had added
+(``hold3649``, ``hold2827``), and the row's do in this build too
+(``hold6308``, ``hold6175``). This build's top needed none, so each port
+met the SI pin of its chain's head flop. The stitch now puts a BUFx2 beside
+each ``scan_in`` pin at both levels, as it did for ``scan_out``
+(``3d41588``). ``make place`` in a clone of that commit placed both levels
+with ``scan_in0_buffer`` and ``scan_in1_buffer`` on the ports, and the
+floorplan checks and ``signoff --early`` passed at both levels (27 min on 4
+cores, ``make FLOW_CORES=4 ROW_VIEW_STAGE=place place``).
+
+Slew after detailed routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``_59_`` is an INVx1 at the south edge, driven by ``place1758`` (BUFx3,
+LVT) 147 um north of it. The flow repairs slew 20% under the limit on
+global-route parasitics, and nothing repairs it after detailed routing,
+which left 328.5 ps at the inverter's input in sign-off's extraction. The
+top's ECO stage now also gives the driver of each input pin over 290 ps
+its faster Vt twin, and keeps a swap only if hold through the cell stays
+above 5 ps (``3d41588``). Its search, run on this build's routed top in a
+work folder of its own, read 328.5 ps at ``_59_/A`` as sign-off did and
+swapped 32 drivers::
+
+   [INFO FLW-1210] Top ECO: place1758 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL, slew at _59_/A 328.5 -> 318.2 ps, hold 186.3 -> 183.1 ps
+   [INFO FLW-1211] Top ECO: 88 input pins over 290 ps, 32 drivers swapped.
+
+Worst setup (14.4 ps) and hold (6.9 ps) did not change. ``_59_/A`` keeps
+only 1.8 ps under the limit. Of the 32 swapped drivers, 31 drive row inputs
+of the broadcast (``upd_key``), up to 417.7 ps at ``u_row3/upd_key[56]``
+before the swaps and 384.5 ps after. The other 56 pins over 290 ps share a
+driver with one of those, or have a driver with no faster twin
+(``u_row3/ring_rst_n``, 316.1 ps). Every pin that stays over the limit is
+a row input, which ``signoff`` does not judge: the row's Liberty view sets
+no slew limit on its inputs, and its setup and hold constraints there are
+scalars. Flat timing, which times through the row's netlist at those
+slews, met every limit.
+
+IR drop at the spine's top rail
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every point below 0.693 V lay on the spine's top rail (y = 194.13 um)
+between x = 22 and 117 um, and the drop along it peaked at x = 33 um,
+where 0.6956 V had been read in release 1.0.1. The M5 straps of the core
+grid end at 193.61 um, so ``flow/scripts/top_pdn_rails.tcl`` is meant to
+join the outermost rail of each net to them. At the top end two VDD rails
+(193.59 and 194.13 um) lie within its reach, and it took the one that came
+last in the list, the inner one, which already had its stack. The top
+rail was therefore fed only from the channels. Between x = 10 and 70 um
+the cells on it drew 33.0 uW in this build, 30.4 uW of it in two BUFx12
+leaves of ``clk_top_regs``, against 1.0 uW in release 1.0.1. The hook now takes the outermost rail
+(``e6352e1``). Applied to a copy of this build's ``final.odb``, it joined
+237 more strap ends, and signoff's own solver script from the failed run
+(``ir/VDD.tcl``, pointed at the copy) read 1.01%, with the worst point on
+the spine's south rail as in release 1.0.1. The copy was not routed again,
+so this figure is an estimate for the next build.
+
+Row hold in flat timing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Flat timing passed, but its worst hold at FF was +0.5 ps, inside
+``u_row2`` from the report FIFO into ``chain_out_data[62]``, against +4.7
+ps for the row alone at sign-off. The row's flow kept a hold margin of
+10 ps, which sign-off read about 5 ps lower and flat timing another 4 ps
+lower. The margin is now 14 ps (``d5e6413``). A row built from that
+commit, with the ``scan_in`` port buffers, read setup +20.8 ps and hold
++8.8 ps at FF in ``signoff run signoff/sps_row.toml --only timing``, with
+``electrical`` passing, and 6.80% hold buffers against 5.72% (flow 93 min
+on 6 cores beside the release runs, ``scripts/cell_shares.tcl``). Flat
+timing and the top have not been run on it.
+
+Hand-off
+^^^^^^^^
+
+``make handoff`` stopped at the row's standalone SDC::
+
+   handoff: sdc_sps_row_func: FAIL constraints/sps_row.func.sdc:95: unparsed line: if {![info exists ::sps_flow]} {
+
+``49aedc7`` put the row strap's hold false path in a block that the flow
+skips, and ``scripts/handoff/sdc.tcl`` knew only the block for timing
+views. It now keeps that block's constraints, since the standalone SDC is
+the sign-off view. @@HANDOFF@@
+
+Against release 1.0.1
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Release 1.2 build of ``130209a`` against release 1.0.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.2 build
+     - run
+   * - row setup, worst mode and corner
+     - +5.2 ps
+     - +4.0 ps (``func``, SS)
+     - row sign-off run
+   * - row hold
+     - +3.3 ps
+     - +4.7 ps (FF)
+     - row sign-off run
+   * - top setup
+     - +10.3 ps
+     - +14.4 ps (``func``, SS)
+     - top sign-off run
+   * - top hold
+     - +4.3 ps
+     - +4.1 ps (SS), +6.9 ps (FF)
+     - top sign-off run
+   * - flat setup and hold
+     - +10.3 ps, +4.3 ps
+     - +14.4 ps, +0.5 ps (FF, inside ``u_row2``)
+     - flat timing
+   * - IR drop, row
+     - 0.34%
+     - 0.37%
+     - row sign-off run
+   * - IR drop, top (limit 1.5%)
+     - 1.008% VDD, 1.010% VSS
+     - 1.74% VDD (fails), 0.99% VSS
+     - top sign-off run
+   * - power, workload at TT
+     - row 52.27 mW, block 423.4 mW
+     - row 51.86 mW, block 420.2 mW
+     - both sign-off runs
+   * - cells, routed
+     - row 16,190, top 12,207
+     - row 16,849 (418 spare), top 12,212 (266 spare)
+     - ``scripts/cell_shares.tcl``
+   * - spare share of cell area
+     - none
+     - row 1.64%, top 1.39%
+     - ``scripts/cell_shares.tcl``
+   * - hold buffers, share of cell area
+     - row 5.07%, top 6.95%
+     - row 5.72%, top 7.12%
+     - ``scripts/cell_shares.tcl``
+   * - SLVT share of cells
+     - row 5.28%, top 13.95%
+     - row 15.86%, top 17.66%
+     - ``scripts/cell_shares.tcl``
+   * - flop skew across both levels
+     - 51.3 ps SS, 64.6 ps FF
+     - 50.4 ps SS, 69.2 ps FF
+     - flat timing
+   * - clock insertion across both levels
+     - 438.5 ps SS, 304.6 ps FF
+     - 432.7 ps SS, 302.4 ps FF
+     - flat timing
+   * - H-tree tap spread
+     - 4.6 ps SS, 3.8 ps FF
+     - 4.5 ps SS, 3.6 ps FF
+     - flat timing
+   * - port registers about their mean (``clk``, SS)
+     - 21.3 ps early, 10.4 ps late
+     - 27.3 ps early, 15.8 ps late
+     - flat timing
+
+The SLVT share of the row tripled with synthesis unit by unit, as in the
+synthesis trial, and stays under half of its 32% limit. The row's setup
+margin is 1.2 ps smaller than release 1.0.1's. The flat figures come from
+the ``flat_timing`` step, which reads each level's flow SPEF.
 
 Trial runs
 ~~~~~~~~~~

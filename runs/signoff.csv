@@ -3,36 +3,19 @@ sps_row,bench_alert_latency_cycles,20
 sps_row,bench_contended_latency_cycles,24
 sps_row,bench_header_rate,1
 sps_row,bench_scrub_cycles,30722
-sps_row,cell_area_um2,2660.38
+sps_row,cell_area_um2,2706.47
 sps_row,core_area_um2,11718.1
 sps_row,die_area_um2,12237.6
 sps_row,excepted_endpoints,77
 sps_row,exceptions,9
-sps_row,hold_slack_ns,0.003335
+sps_row,hold_slack_ns,0.004676
 sps_row,max_delays_ns,0.833
 sps_row,period_ns,0.833
-sps_row,power_mw,52.2652
-sps_row,setup_slack_ns,0.005237
+sps_row,power_mw,51.861
+sps_row,setup_slack_ns,0.004037
 sps_row,synth_cells,14045
 sps_row,timed_endpoints,16836
-sps_row,wire_length_um,104498
-sps_row-eco1,bench_alert_latency_cycles,20
-sps_row-eco1,bench_contended_latency_cycles,24
-sps_row-eco1,bench_header_rate,1
-sps_row-eco1,bench_scrub_cycles,30722
-sps_row-eco1,cell_area_um2,2661.05
-sps_row-eco1,core_area_um2,11718.1
-sps_row-eco1,die_area_um2,12237.6
-sps_row-eco1,excepted_endpoints,429
-sps_row-eco1,exceptions,9
-sps_row-eco1,hold_slack_ns,0.002268
-sps_row-eco1,max_delays_ns,0.833
-sps_row-eco1,period_ns,0.833
-sps_row-eco1,power_mw,52.2656
-sps_row-eco1,setup_slack_ns,0.004914
-sps_row-eco1,synth_cells,13655
-sps_row-eco1,timed_endpoints,17464
-sps_row-eco1,wire_length_um,104658
+sps_row,wire_length_um,105933
 sps_top,bench_alert_latency_cycles,20
 sps_top,bench_contended_latency_cycles,24
 sps_top,bench_header_rate,1
@@ -50,20 +33,3 @@ sps_top,setup_slack_ns,0.010255
 sps_top,synth_cells,10173
 sps_top,timed_endpoints,12752
 sps_top,wire_length_um,163321
-sps_top-eco1,bench_alert_latency_cycles,20
-sps_top-eco1,bench_contended_latency_cycles,24
-sps_top-eco1,bench_header_rate,1
-sps_top-eco1,bench_scrub_cycles,30722
-sps_top-eco1,cell_area_um2,1972.6
-sps_top-eco1,core_area_um2,124294
-sps_top-eco1,die_area_um2,125842
-sps_top-eco1,excepted_endpoints,116
-sps_top-eco1,exceptions,14
-sps_top-eco1,hold_slack_ns,0.004292
-sps_top-eco1,max_delays_ns,4.833
-sps_top-eco1,period_ns,0.833
-sps_top-eco1,power_mw,423.424
-sps_top-eco1,setup_slack_ns,0.010255
-sps_top-eco1,synth_cells,10503
-sps_top-eco1,timed_endpoints,12752
-sps_top-eco1,wire_length_um,163421

@@ -342,9 +342,28 @@ of a group, 529 between 20 and 40 um, 836 between 40 and 80 um and 73
 further away, the last mostly port buffers and repeaters at the south
 edge. The cells of ``u_regs`` in the central channel between ``u_row5``
 and ``u_row6``, at y = 130 to 170 um, are among those 40 to 80 um away.
-Neither level with spares has been signed off (the release 1.2 row's
-sign-off run failed on slew and record, ``runs/release.rst``), the top has
-not been routed with them, and no metal-only change has been made.
+In the routed top of the release 1.2 build, 1,344 cells lie off the
+spine and are not judged, the farthest (``output406``) 199.8 um from a
+group. No metal-only change has been made.
+
+Release build
+-------------
+
+In the release 1.2 build of ``130209a`` (``runs/release.rst``) both levels
+were routed with the spares. The spare reports of ``make signoff`` on the
+final databases pass at both levels::
+
+   spare_report: sps_row: PASS reach: zone (46.8, 1.1) to (64.2, 102.6): 3577 cells, farthest 18.66 um from a group (u_pipe._06395_), limit 20 um
+   spare_report: sps_top: PASS reach: zone (1.1, 170.9) to (124.3, 194.1): 9806 cells, farthest 18.49 um from a group (u_header._0761_), limit 20 um
+   spare_report: sps_top: PASS reach: zone (124.3, 170.9) to (343.6, 194.1): 1160 cells, farthest 33.31 um from a group (u_header.header_count\[2\]$_SDFFE_PN0P_), limit 40 um
+
+No ODB-0370 appears in either tree log. Scan chain 0 holds the 22 spare
+flops of the row and the 14 of the top, and scan shift passes through
+every chain at both levels. The spare share of cell area is 1.64% in the
+row and 1.39% at the top. The row passed sign-off with them, and the
+top failed on items that do not involve them. ``sps_row_route.png`` is
+that build's routed row and ``sps_top_route.png`` its routed top, with the
+spare cells in magenta.
 
 ``make signoff`` and ``make handoff`` now build release 1.2. Releases 1.0.1
 and 1.1 are built from their own commits.

@@ -101,6 +101,12 @@ foreach command $commands {
     set guarded 1
     continue
   }
+
+  # Unwrap the sign-off constraints that the flow leaves out
+  if {[regexp {^if \{!\[info exists ::sps_flow\]\} \{$} $trimmed]} {
+    set guarded 1
+    continue
+  }
   if {$guarded && $trimmed eq "\}"} {
     set guarded 0
     continue

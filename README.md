@@ -15,7 +15,7 @@ macros in all.
 | 1.0 | `cb1c8d8` | first build from the frozen outline | not signed off: top setup -2.7 ps on one path | [runs/release.rst](runs/release.rst) |
 | 1.0.1 | `2d6fced` | top ECO stage: 13 hold buffers take their LVT twin | **signed off**: `SIGNOFF PASS` at both levels, with `--release` and `lock` judged, in one clean build | [runs/release.rst](runs/release.rst), [runs/handoff.rst](runs/handoff.rst) |
 | 1.1 | `5c92907` | `DROPPED` and `TDROP` saturate, by an all-layer ECO on 1.0.1's databases | not signed off: the row's `equiv` leaves eight untouched hash registers undecided (a fault of signoff 1.6d) | [runs/eco1.rst](runs/eco1.rst), [runs/release.rst](runs/release.rst) |
-| 1.2 | this commit | new base: saturating counters in the RTL, synthesis unit by unit, spare cells at both levels | not signed off: its release build has not been run (trial runs only) | [runs/release.rst](runs/release.rst) |
+| 1.2 | `130209a`, fixes since | new base: saturating counters in the RTL, synthesis unit by unit, spare cells at both levels | not signed off: in its release build the row passed and the top failed `electrical` (two `scan_in` ports without a port buffer, one pin 8.5 ps over the slew limit) and `ir` (1.74% on one spine rail); fixed since, not yet rebuilt | [runs/release.rst](runs/release.rst) |
 
 Each release builds from its own commit with `make signoff` and
 `make handoff` (see [runs/release.rst](runs/release.rst)). The targets
@@ -161,8 +161,16 @@ hand-off views written from the same build
 ([doc/integration.rst](doc/integration.rst)).
 
 Open: release 1.2 (saturating counters in the RTL, synthesis unit by unit,
-spare groups at both levels) has not had its release build, so it is not
-signed off. Its trial runs are in [runs/synth_trial.rst](runs/synth_trial.rst),
-[runs/spares.rst](runs/spares.rst) and [runs/release.rst](runs/release.rst).
+spare groups at both levels) is not signed off. Its release build of
+`130209a` passed at the row, with every own step, and failed the top's
+`electrical` check on two unbuffered `scan_in` ports and one slew 8.5 ps
+over the limit, and its `ir` check at 1.74% on the spine's top rail, which
+the grid hook had left without its strap stacks. A port buffer on each
+`scan_in` was checked through placement, and a slew step in the top's ECO
+stage and the grid hook's fix on copies of that build's routed top. The row's hold margin went from 10 to 14 ps after flat hold of
++0.5 ps at FF. The next release build starts from these fixes
+([runs/release.rst](runs/release.rst)), and `signoff/pending` lists the
+top's two misses until a build passes them. Until then `make signoff` at
+this commit builds a release 1.2 that has not been signed off.
 Release 1.1 is not signed off (see the table above). The specification's
 planned cell counts were not reached ([runs/cell_count.rst](runs/cell_count.rst)).
