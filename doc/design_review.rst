@@ -325,7 +325,7 @@ was built.
        through the tree and routing with the spares, no ODB-0370 in
        either tree log, every spare flop a ``clk`` leaf and in chain 0.
        Row sign-off hold +4.7 ps at FF and ``SIGNOFF PASS``; top
-       ``slack`` passes (hold @@TOPHOLD@@ at FF), flat hold +0.5 ps at FF.
+       ``slack`` passes (hold +6.9 ps at FF), flat hold +0.5 ps at FF.
        Passes. The top failed on other items, so the release is not
        signed off.
    * - R12-2
@@ -349,8 +349,9 @@ was built.
      - Scan chain report and scan shift of every chain with the spares
        in, on the release build of ``130209a``: the row's chain 0 holds
        3,557 flops with 22 spares and chain 1 (``ring_clk``) 59 with
-       none, and the top's chain 0 @@TOPCHAIN@@. Scan shift passes at both
-       levels (``runs/release.rst``). Passes.
+       none, and the top's chain 0 holds 2,443 of its own flops with 14
+       spares and the eight rows' (30,899 in all). Scan shift passes at
+       both levels (``runs/release.rst``). Passes.
    * - R12-4
      - Mapping units apart is judged at placement, where setup differs
        from the routed figure by 20 to 45 ps, while the row's margin is

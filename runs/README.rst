@@ -364,7 +364,7 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - 
      - 
-   * - row of ``d5e6413``: ``scan_in`` port buffers, hold margin 14 ps, 6 cores (``runs/release.rst``)
+   * - row of ``ac02fa2``: ``scan_in`` port buffers, hold margin 14 ps, 6 cores (``runs/release.rst``)
      - row routed; ``signoff --only timing`` passes, ``electrical`` included
      - sign-off +20.8
      - sign-off +8.8 (FF)

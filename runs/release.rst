@@ -22,9 +22,9 @@ Release 1.2 is not signed off. Its release build, from a fresh clone of
 ``130209a``, passed every check and step at the row, but the top failed
 ``electrical``, on two ports without a port buffer and one pin 8.5 ps
 over the slew limit, and ``ir``, at 1.74% against 1.5% on one rail of the
-spine. The fixes (``3d41588``, ``e6352e1``) were checked through
+spine. The fixes (``3d41588``, ``8a64ce6``) were checked through
 placement and on copies of that build's routed top, and a larger row hold
-margin (``d5e6413``) follows from its flat timing. The next release build
+margin (``ac02fa2``) follows from its flat timing. The next release build
 starts from them. ``signoff/pending`` lists the top's two misses with
 their figures until a build passes them.
 
@@ -213,7 +213,7 @@ last in the list, the inner one, which already had its stack. The top
 rail was therefore fed only from the channels. Between x = 10 and 70 um
 the cells on it drew 33.0 uW in this build, 30.4 uW of it in two BUFx12
 leaves of ``clk_top_regs``, against 1.0 uW in release 1.0.1. The hook now takes the outermost rail
-(``e6352e1``). Applied to a copy of this build's ``final.odb``, it joined
+(``8a64ce6``). Applied to a copy of this build's ``final.odb``, it joined
 237 more strap ends, and signoff's own solver script from the failed run
 (``ir/VDD.tcl``, pointed at the copy) read 1.01%, with the worst point on
 the spine's south rail as in release 1.0.1. The copy was not routed again,
@@ -226,7 +226,7 @@ Flat timing passed, but its worst hold at FF was +0.5 ps, inside
 ``u_row2`` from the report FIFO into ``chain_out_data[62]``, against +4.7
 ps for the row alone at sign-off. The row's flow kept a hold margin of
 10 ps, which sign-off read about 5 ps lower and flat timing another 4 ps
-lower. The margin is now 14 ps (``d5e6413``). A row built from that
+lower. The margin is now 14 ps (``ac02fa2``). A row built from that
 commit, with the ``scan_in`` port buffers, read setup +20.8 ps and hold
 +8.8 ps at FF in ``signoff run signoff/sps_row.toml --only timing``, with
 ``electrical`` passing, and 6.80% hold buffers against 5.72% (flow 93 min
@@ -243,7 +243,12 @@ Hand-off
 ``49aedc7`` put the row strap's hold false path in a block that the flow
 skips, and ``scripts/handoff/sdc.tcl`` knew only the block for timing
 views. It now keeps that block's constraints, since the standalone SDC is
-the sign-off view. @@HANDOFF@@
+the sign-off view. With that script copied into the build's clone, ``make
+handoff`` wrote every view in 752 s (01:24 to 01:37), the GDS files equal
+to the build's ``6_final.gds`` (sha256 ``704aeb3355a6f919`` for the top,
+``b736d73176437325`` for the row), and flat timing of the hand-off views
+missed no limit. Those views are of a build that is not signed off, and
+``runs/handoff.rst`` still describes release 1.0.1's.
 
 Against release 1.0.1
 ^^^^^^^^^^^^^^^^^^^^^
