@@ -20,15 +20,20 @@ module sps_status_xfer #(
   logic             ring_ack;
   logic             ring_issue;
   logic             ring_finish;
+  logic             ring_core_ready;
+  logic             core_alive;
   logic             core_req;
   logic             core_ack;
   logic [WIDTH-1:0] core_snapshot;
 
-  sps_sync u_sync_ring (
+  // See the core's reset and acknowledge in the ring domain
+  sps_sync #(
+    .WIDTH (2)
+  ) u_sync_ring (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     (core_ack),
-    .q     (ring_ack)
+    .d     ({core_alive, core_ack}),
+    .q     ({ring_core_ready, ring_ack})
   );
 
   assign ring_issue = ring_pending & ~ring_req & ~ring_wait & ~ring_ack;
@@ -66,10 +71,12 @@ module sps_status_xfer #(
   end
 
   // Show the snapshot once a sample has completed
+  // A core reset hides it here, in the ring domain, because the snapshot
+  // itself keeps its value while the ring may be reading it.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_valid <= 1'b0;
-    end else if (ring_start) begin
+    end else if (ring_start | ~ring_core_ready) begin
       ring_valid <= 1'b0;
     end else if (ring_finish & ~ring_pending) begin
       ring_valid <= 1'b1;
@@ -85,6 +92,15 @@ module sps_status_xfer #(
     .q     (core_req)
   );
 
+  // Mark the core as out of reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ack <= 1'b0;
@@ -94,10 +110,9 @@ module sps_status_xfer #(
   end
 
   // Copy the counters on the request's rising edge
+  // No reset: the snapshot changes only while the ring hides it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_snapshot <= '0;
-    end else if (core_req & ~core_ack) begin
+    if (core_req & ~core_ack) begin
       core_snapshot <= core_data;
     end
   end

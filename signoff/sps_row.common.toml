@@ -75,14 +75,20 @@ load_ff = 4.0
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_config.ring_req", "u_regs.u_config.core_ack", "u_regs.u_config.core_alive",
-        "u_regs.u_status.ring_req", "u_regs.u_status.core_ack"]
+        "u_regs.u_status.ring_req", "u_regs.u_status.core_ack", "u_regs.u_status.core_alive"]
 reason = "four-phase handshakes between the ring and the core, each bit through sps_sync"
 
-# Data held stable from before the request until the acknowledge falls
+# Configuration word held stable from before the request until the acknowledge falls
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_config.ring_hold", "u_regs.u_status.core_snapshot"]
-reason = "configuration and status words, loaded on a synchronized request edge"
+from = ["u_regs.u_config.ring_hold"]
+reason = "loaded in the ring domain before the request rises and held until the acknowledge falls, with no reset"
+
+# Status word loaded while the ring side shows zero
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_status.core_snapshot"]
+reason = "loaded only on a synchronized request edge while the ring side shows zero, with no reset, and hidden in the ring domain by a core reset"
 
 # Strap tied by the top
 [[crossing]]

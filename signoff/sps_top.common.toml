@@ -57,14 +57,20 @@ reason = "asynchronous resets, synchronized in sps_top_reset before their regist
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_config_xfer.ring_req", "u_regs.u_config_xfer.core_ack", "u_regs.u_config_xfer.core_alive",
-        "u_regs.u_status_xfer.ring_req", "u_regs.u_status_xfer.core_ack"]
+        "u_regs.u_status_xfer.ring_req", "u_regs.u_status_xfer.core_ack", "u_regs.u_status_xfer.core_alive"]
 reason = "four-phase handshakes between the ring and the core, each bit through sps_sync"
 
-# Data held stable from before the request until the acknowledge falls
+# Configuration word held stable from before the request until the acknowledge falls
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_config_xfer.ring_hold", "u_regs.u_status_xfer.core_snapshot"]
-reason = "configuration and status words, loaded on a synchronized request edge"
+from = ["u_regs.u_config_xfer.ring_hold"]
+reason = "loaded in the ring domain before the request rises and held until the acknowledge falls, with no reset"
+
+# Status word loaded while the ring side shows zero
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_status_xfer.core_snapshot"]
+reason = "loaded only on a synchronized request edge while the ring side shows zero, with no reset, and hidden in the ring domain by a core reset"
 
 # The top's flops are appended to the rows' chains by the flow
 [[inserted]]
