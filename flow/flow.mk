@@ -106,7 +106,7 @@ endif
 row-abstract: row-$(ROW_VIEW_STAGE)
 	$(MAKE) -f flow/flow.mk ROW_VIEW_STAGE=$(ROW_VIEW_STAGE) $(ROW_ABSTRACT)/sps_row.lef
 
-$(ROW_ABSTRACT)/sps_row.lef: $(ROW_VIEW_INPUTS) flow/scripts/row_abstract.tcl
+$(ROW_ABSTRACT)/sps_row.lef: $(ROW_VIEW_INPUTS) flow/scripts/row_abstract.tcl flow/scripts/input_slew_limit.tcl
 	$(ROW_FLOW) run RUN_SCRIPT=flow/scripts/row_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast \
 	  $(ROW_VIEW_SOURCE)
 	$(ROW_FLOW) run RUN_SCRIPT=flow/scripts/row_abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ \

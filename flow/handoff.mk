@@ -113,7 +113,7 @@ $(HANDOFF)/work/%.views: scripts/handoff/views.tcl $(HANDOFF_SCRIPTS)
 # row_abstract.tcl keeps the top's M6 bands and the clock pin window open.
 # It runs through the flow's run target, whose pipe hides the exit code, so
 # the log is checked for the abstract's last message.
-$(HANDOFF)/sps_row/sps_row.lef: $(HANDOFF)/work/sps_row.views flow/scripts/row_abstract.tcl
+$(HANDOFF)/sps_row/sps_row.lef: $(HANDOFF)/work/sps_row.views flow/scripts/row_abstract.tcl flow/scripts/input_slew_limit.tcl
 	@rm -rf $(HANDOFF)/work/row_abstract
 	@echo "handoff: row_abstract: flow/scripts/row_abstract.tcl, log $(HANDOFF)/work/logs/row_abstract.log"
 	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -s --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -160,10 +160,10 @@ $(HANDOFF)/%.budgets.csv: $(HANDOFF)/%.func.sdc $(HANDOFF)/%.shift.sdc
 	  $(HANDOFF_ODB_$(notdir $*)) scripts/handoff/sdc.tcl
 
 # Liberty model of each corner, one session a corner
-$(HANDOFF)/sps_row/sps_row_%.lib: $(HANDOFF)/sps_row/sps_row.func.sdc $(HANDOFF)/work/sps_row.%.libs scripts/handoff/model.tcl
+$(HANDOFF)/sps_row/sps_row_%.lib: $(HANDOFF)/sps_row/sps_row.func.sdc $(HANDOFF)/work/sps_row.%.libs scripts/handoff/model.tcl flow/scripts/input_slew_limit.tcl
 	@$(call HANDOFF_MODEL,sps_row,$*)
 
-$(HANDOFF)/sps_top/sps_top_%.lib: $(HANDOFF)/sps_top/sps_top.func.sdc $(HANDOFF)/work/sps_top.%.libs scripts/handoff/model.tcl
+$(HANDOFF)/sps_top/sps_top_%.lib: $(HANDOFF)/sps_top/sps_top.func.sdc $(HANDOFF)/work/sps_top.%.libs scripts/handoff/model.tcl flow/scripts/input_slew_limit.tcl
 	@$(call HANDOFF_MODEL,sps_top,$*)
 
 define HANDOFF_MODEL

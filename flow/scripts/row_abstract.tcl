@@ -27,8 +27,18 @@ if {$routed} {
   estimate_parasitics -placement
 }
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name sps_row_$corner $::env(ABSTRACT_DIR)/sps_row_$corner.lib
-utl::info FLW 982 "Row abstract: $::env(ABSTRACT_DIR)/sps_row_$corner.lib"
+set lib $::env(ABSTRACT_DIR)/sps_row_$corner.lib
+write_timing_model -library_name sps_row_$corner $lib
+
+# Limit the slew at the row's inputs
+source flow/scripts/input_slew_limit.tcl
+set kit_libs [lsearch -all -inline -glob $::env(LIB_FILES) *asap7sc7p5t*]
+if {![llength $kit_libs]} {
+  utl::error FLW 984 "Row abstract: no standard cell Liberty in LIB_FILES."
+}
+set limit [kit_max_transition $kit_libs]
+set pins [limit_input_transition $lib $limit]
+utl::info FLW 982 "Row abstract: $lib, $pins input pins and buses limited to $limit ps."
 if {$corner ne "slow"} { exit 0 }
 
 # LEF pins from the database

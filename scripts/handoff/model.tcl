@@ -43,6 +43,15 @@ foreach clock [all_clocks] {
 # Write the model
 write_timing_model -library_name ${level}_$corner -cell_name $level $out
 if {![file isfile $out] || [file size $out] == 0} { fail "write_timing_model wrote nothing to $out" }
+
+# Limit the slew at the level's inputs
+source [file join [file dirname [info script]] .. .. flow scripts input_slew_limit.tcl]
+set channel [open [require_file HANDOFF_LIBERTY] r]
+set kit_libs [lsearch -all -inline -glob [split [read $channel] \n] *asap7sc7p5t*]
+close $channel
+if {![llength $kit_libs]} { fail "no standard cell Liberty in [require_file HANDOFF_LIBERTY]" }
+if {[catch {limit_input_transition $out [kit_max_transition $kit_libs]} pins]} { fail $pins }
+progress "input transition limit on $pins input pins and buses"
 progress "Liberty model $out"
 
 done
