@@ -223,6 +223,53 @@ figure alert_data_hold_ps [report_paths "alert_data output, hold" 1 -path_delay 
 figure hdr_dst_hold_ps [report_paths "hdr_dst input, hold" 1 -path_delay min -from [get_ports hdr_dst*]]
 figure hdr_dst_setup_ps [report_paths "hdr_dst input, setup" 1 -path_delay max -from [get_ports hdr_dst*]]
 
+# Check every pin's slew against the kit's limit
+# Some of the kit's files give input pins a looser library default than
+# the limit on their cells' pins, so the limit is set on the whole design.
+source [file join [file dirname [info script]] .. flow scripts input_slew_limit.tcl]
+set kit_libraries [lsearch -all -inline -glob $libraries *asap7sc7p5t*]
+if {![llength $kit_libraries]} { fail "no standard cell Liberty among FLAT_LIBERTY" }
+if {[catch {kit_max_transition $kit_libraries} slew_limit]} { fail $slew_limit }
+set_max_transition $slew_limit [current_design]
+figure slew_limit_ps $slew_limit
+figure slew_violations [sta::max_slew_violation_count] 0
+figure slew_worst_slack_ps [sta::max_slew_check_slack] 0 min
+if {[sta::max_slew_violation_count]} {
+  sta::redirect_file_append_begin $::report_file
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+}
+
+# Read the slew where the top drives each row's inputs
+progress "slew at the rows' input pins"
+set row_input_slew 0.0
+set row_input_pin ""
+foreach row $rows {
+  foreach pin [get_pins $row/* -filter "direction == input"] {
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_hierarchical] || ![$other is_load]} continue
+      set name [get_full_name $other]
+      if {[string first $row/ $name] != 0} continue
+      incr loads
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $other $property]
+        if {$slew > $row_input_slew} {
+          set row_input_slew $slew
+          set row_input_pin $name
+        }
+      }
+    }
+    $connected finish
+    if {!$loads} { fail "no load inside $row behind [get_full_name $pin]" }
+  }
+}
+note "\n== Slew at the rows' input pins\n"
+note [format "worst %.1f ps at %s, limit %.1f ps" $row_input_slew $row_input_pin $slew_limit]
+figure row_input_slew_ps $row_input_slew $slew_limit
+
 # Report hops along the report chain
 # OpenSTA finds no path through two hierarchical pins of one net, so each hop is taken through its source's pins alone.
 set chain {u_row3 u_row7 u_row6 u_row2 u_row1 u_row5 u_row4 u_row0 top}
