@@ -272,9 +272,11 @@ Top registers (node 0)
    * - 0x08
      - ``LINK``
      - R
-     - 0x0000
+     - 0x0001
      - [0] configuration transfer in progress, [1] sample in progress,
-       [2] advance waiting to be sent, [3] core out of reset
+       [2] advance waiting to be sent, [3] core out of reset. Bit 0 stays
+       set from a reset until the defaults have been sent, so reads return
+       0x0001 or 0x0009 until then.
    * - 0x10
      - ``SAMPLE``
      - W
@@ -340,9 +342,10 @@ Row registers (node 1 + ``row_id``)
    * - 0x08
      - ``LINK``
      - R
-     - 0x0000
+     - 0x0001
      - [0] configuration transfer in progress, [1] sample in progress,
-       [3] core out of reset
+       [3] core out of reset. Bit 0 stays set from a reset until the
+       defaults have been sent, so reads return 0x0001 or 0x0009 until then.
    * - 0x10
      - ``SAMPLE``
      - W
@@ -386,6 +389,14 @@ In release 1.0.1 the drop counters wrap too.
 Snapshot registers read zero until the first sample after a reset of
 either domain has completed, and while a sample is in progress
 (``LINK`` [1]). Poll ``LINK`` until bit 1 is clear before reading them.
+A core reset leaves the snapshot as it is and hides it on the ring side,
+so for up to 5 ``ring_clk`` cycles after ``rst_n`` falls a read can still
+return the earlier snapshot, and after that it returns zero. A read never
+returns a mix of the two. A sample in progress at a reset ends as follows.
+After ``ring_rst_n`` it is abandoned, ``LINK`` [1] clears, and reads return
+zero. After ``rst_n`` alone it completes, and reads then return the
+counters copied after the reset, or zero until the next sample when the
+core had already copied them before the reset.
 
 Where requests meet
 -------------------
@@ -432,8 +443,9 @@ entry, port or register. Edge numbers are those of the pipeline in
    * - A report meets a table whose entries are all marked or carried
      - Dropped, and ``TDROP`` is incremented.
    * - A report needs an entry and none is free
-     - It replaces the least recently matched taken entry, else the least
-       recently matched open entry, and ``REPLACED`` is incremented.
+     - It replaces the least recently matched or allocated taken entry,
+       else the least recently matched or allocated open entry, and
+       ``REPLACED`` is incremented.
    * - ``alert_ready`` is low
      - The alert register holds its alert unchanged. Other marked entries
        wait in the table, and no marked entry is replaced.
@@ -470,6 +482,13 @@ entry, port or register. Edge numbers are those of the pipeline in
      - Passed on unchanged, even by the node it names.
    * - A status read during a sample
      - Returns zero (``LINK`` [1] is set). Poll ``LINK`` first.
+   * - A sample written while one is in progress
+     - One more sample follows. ``LINK`` [1] stays set until it completes,
+       and reads return the later snapshot. Several such writes give a
+       single extra sample.
+   * - A snapshot read while ``rst_n`` alone falls
+     - Returns the earlier snapshot or zero, never a mix of the two, as
+       given for the snapshot registers above.
    * - ``rst_n`` alone, in traffic
      - Headers are ignored until the core leaves reset. The sketch, table,
        epoch, pending advance, alert register and counters are cleared. The

@@ -173,9 +173,9 @@ Cell format
      - counter of key bit *i*, for *i* = 0 to 63
 
 Word *k* of a cell is bits ``[64k+63:64k]``, zero-padded above ``CELL_W``.
-Word *k* of a cell in half *h* is stored in macro *k* of bank *h*. The
-bitmap, total and tag all lie in word 0, so the epoch check and the new-bit
-test need only the first word.
+Word *k* of a cell in half *h* is stored in macro *k* of bank *h*. At
+``BITMAP_W`` 16 and 32 the bitmap, total and tag lie in word 0, at 64 the
+total and tag lie in word 1.
 
 An empty cell has every field zero. A cell whose tag differs from the epoch
 of the op that reads it is taken as empty.
@@ -244,7 +244,8 @@ gap locked onto traffic whose period was a multiple of it. In the bench's
 ``launch_lock`` run, forty sources repeating in a fixed order every 80
 cycles then found each row's FIFO empty at the same phase in every round,
 and only 9 of them alerted in 200 rounds. The varied gap moves that phase
-from launch to launch, and all 40 alert.
+from launch to launch. In that run (threshold ``BITMAP_W``, agreement
+count 4) all 40 alert within the 200 rounds.
 
 Room and emptiness are judged on the FIFO's occupancy before the edge, so
 an entry that leaves at the same edge makes no room for a new one. This
@@ -280,7 +281,8 @@ total reported, a row count and a state.
 A report whose key matches an open, marked or taken entry sets the
 reporting row's bit in the mask, raises the largest total if the reported
 total is larger, and counts the row if its bit was not set before. An open
-entry becomes marked when its row count reaches the agreement count. A
+entry becomes marked when a report matches it and its row count is then at
+or above the agreement count. A
 report never matches a carried entry.
 
 A report that matches no entry takes a new entry, chosen in this order:
@@ -507,12 +509,15 @@ A reset of one domain alone:
 * ``rst_n`` alone. The ring registers keep their values. The ring node
   sees the core reset through a synchronizer, abandons any transfer in
   progress, discards an advance that the core has not yet accepted, and
-  sends its configuration again once the core is out of reset. Until that
-  transfer completes the core runs on the defaults, for up to about 12
-  ``ring_clk`` cycles (120 ns, about 145 headers).
+  sends its configuration again once the core is out of reset. An advance
+  written after the node has seen the core reset (``LINK`` [3] clear) is
+  sent once the core is out of reset. The core runs on the defaults until
+  the configuration arrives, at most 6 ``ring_clk`` cycles (60 ns, 72
+  headers) after it leaves reset.
 * ``ring_rst_n`` alone. The ring registers return to their defaults, a
   pending ring-side advance is discarded, and the node then sends the
-  defaults to the core. The core's sketch, table and epoch are untouched.
+  defaults to the core, which uses them at most 7 ``ring_clk`` cycles after
+  ``ring_rst_n`` rises. The core's sketch, table and epoch are untouched.
 * Both together. The core runs on defaults from its first cycle, and the
   ring node sends the (default) configuration once both are out of reset.
 
@@ -528,13 +533,15 @@ before the request rises until the acknowledge falls. A transfer carries
 the whole configuration of the node and, at the top, a one-time advance
 flag. The node starts a transfer after a configuration write, after an
 advance command, and after either reset. A write during a transfer is sent
-in the next one.
+in the next one. The core uses a written value at most 9 ``ring_clk``
+cycles after the frame's data word passes the node, and at most 2 when no
+transfer is in flight.
 
 Status counters live in the core domain. A write to a node's sample
 register starts a four-phase handshake in the other direction. The core
 copies its counters into a snapshot register when the request rises and
 holds it until the next request. Snapshot reads return zero until the
-acknowledge has been seen in the ring domain.
+handshake has completed and ``LINK`` [1] is clear.
 
 Status counters
 ---------------
