@@ -191,6 +191,36 @@ module sps_top_regs (
   assign {snapshot_epochs, snapshot_dropped, snapshot_replaced, snapshot_alerts,
           snapshot_headers_high, snapshot_headers_low, snapshot_state} = snapshot;
 
+  // Check the snapshot seen by the ring
+  // The ring samples the snapshot at its own rising edges, so the snapshot may change only at one
+  // of them. The first check looks at each clk edge, the second at each ring_clk edge, which finds
+  // a change in the clk cycle just before a rising edge. Both wait until each domain has been
+  // reset, because the start state is arbitrary.
+`ifndef SYNTHESIS
+  logic snapshot_ring_reset_seen = 1'b0;
+  logic snapshot_core_reset_seen = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      snapshot_ring_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_core_reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!(snapshot_ring_reset_seen && snapshot_core_reset_seen))
+                   !$rose(ring_clk) |-> $stable(snapshot))
+    else $error("snapshot changed between ring_clk edges, now %h", snapshot);
+
+  assert property (@(edge ring_clk) disable iff (!(snapshot_ring_reset_seen && snapshot_core_reset_seen))
+                   !ring_clk |-> $stable(snapshot))
+    else $error("snapshot changed in the half cycle before a ring_clk edge, now %h", snapshot);
+`endif
+
   assign link = {12'd0, core_ready, advance_waiting | advance_carried, sample_busy, config_busy};
 
   // Read the registers
