@@ -2020,6 +2020,94 @@ module sps_tb;
     check(value == 16'h0004, $sformatf("AGREE after %s with words in flight: %04h, expected the default 0004", what, value));
   endtask
 
+  // Snapshot read while rst_n alone reaches the core
+  // The core reset arrives at the 4th clk edge after rst_n falls at the top and the 5th in a row.
+  // Each step moves that edge by one clk period through the ring cycle that ends as the read's data
+  // word is taken by the node, so that the node samples the snapshot at every phase of the reset.
+  // The frame's command word is taken at the second ring edge after the burst starts.
+  task automatic snapshot_read_across_reset(input int node);
+    string what;
+    int steps;
+    int slot;
+    int lag;
+    int held_count;
+    int zero_count;
+    realtime start;
+    realtime command_time;
+    realtime data_time;
+    realtime arrival_time;
+    realtime fall_time;
+    longint unsigned released;
+    logic [15:0] held;
+    logic [15:0] value;
+
+    what = (node == 0) ? "top HDR_LO" : $sformatf("u_row%0d APPLIED_LO", node - 1);
+    lag = (node == 0) ? 4 : 5;
+    steps = int'($ceil(RING_PERIOD_NS / period_ns));
+    held_count = 0;
+    zero_count = 0;
+    $display("phase: %s read while rst_n alone arrives, %0d phases of ring_clk", what, steps);
+
+    for (int step = 0; step < steps; step++) begin
+      wait_link_idle($sformatf("%s, step %0d", what, step));
+
+      // Take a snapshot in traffic and read it once
+      load_key_mask = 64'h7F;
+      load_period = 0;
+      fallback_mode = FB_LOAD;
+      wait_cycles(20 + step);
+      sample_node(node, what);
+      ring_read(node, A_COUNT_LO, held);
+      check(held != 16'h0000, $sformatf("%s step %0d: snapshot reads 0000 after headers", what, step));
+
+      // Plan the reset from the ring edge at which the data word reaches the node
+      wait_ring_ready();
+      @(posedge ring_clk);
+      start = $realtime;
+      command_time = start + 2.0 * RING_PERIOD_NS;
+      data_time = command_time + RING_PERIOD_NS * (1 + ring_position(node));
+      arrival_time = (real'(edges_at(data_time - RING_PERIOD_NS) + step) + 0.5) * period_ns;
+      fall_time = arrival_time - (real'(lag) - 0.5) * period_ns;
+
+      // Read the snapshot again and pull rst_n
+      u_ring.frame_clear();
+      u_ring.frame_add(command(1'b0, 1'b0, node, A_COUNT_LO), 16'h0000, slot);
+      fork
+        u_ring.burst_run();
+        begin
+          #(fall_time - $realtime);
+          pulse_core_reset(CORE_RESET_CYCLES, 0.5, released);
+        end
+      join
+      fallback_mode = FB_IDLE;
+      load_key_mask = '1;
+
+      // Judge the read against the phase that was applied
+      value = u_ring.frame_result[slot];
+      check(u_ring.frame_time[slot] > command_time - 0.01 && u_ring.frame_time[slot] < command_time + 0.01,
+            $sformatf("%s step %0d: command taken at %0t, planned for %0t", what, step, u_ring.frame_time[slot], command_time));
+      check(value == held || value == 16'h0000,
+            $sformatf("%s step %0d: read %04h with the core reset %0.3f ns before the data word, snapshot %04h",
+                      what, step, data_time - arrival_time, value, held));
+      if (value == held) begin
+        held_count++;
+      end else if (value == 16'h0000) begin
+        zero_count++;
+      end
+      $display("%s step %0d: core reset at edge %0d, %0.3f ns before the data word, read %04h, snapshot %04h",
+               what, step, edges_at(fall_time) + lag, data_time - arrival_time, value, held);
+
+      // Expect zero once the core is out of reset, until the next sample
+      while (cycle < released + 4) begin
+        @(posedge clk);
+      end
+      wait_link_idle($sformatf("%s, step %0d after rst_n", what, step));
+      ring_read(node, A_COUNT_LO, value);
+      check(value == 16'h0000, $sformatf("%s step %0d: reads %04h after rst_n, before a new sample", what, step, value));
+    end
+    $display("%s: %0d reads returned the snapshot and %0d returned zero", what, held_count, zero_count);
+  endtask
+
   // Bench's own reset checks
   task automatic run_resets_directed();
     logic [319:0] r;
@@ -2037,6 +2125,9 @@ module sps_tb;
 
     $display("phase: directed reset checks, both resets");
     reset_both("directed reset start");
+
+    snapshot_read_across_reset(0);
+    snapshot_read_across_reset(1 + (3 * int'(seed - 1)) % 8);
 
     $display("phase: headers on edges 1 to 7 after the core reset");
     r = '0;
