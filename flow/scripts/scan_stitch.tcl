@@ -167,11 +167,13 @@ foreach {chain clock} {0 clk 1 ring_clk} {
   # The port had no load when the flow buffered the ports, so it got no
   # buffer there, and a hold buffer that repair may or may not add is no
   # port buffer to count on.
+  # The port's new net takes the port's name, because write_verilog joins
+  # an input port only to a net of its own name.
   set port [$block findBTerm "scan_in\[$chain\]"]
   set chain_net [$port getNet]
   $chain_net rename "scan_in${chain}_chain"
   $port disconnect
-  set port_net [odb::dbNet_create $block scan_in${chain}_port]
+  set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
   $port connect $port_net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in${chain}_buffer]
   [$buffer findITerm A] connect $port_net
