@@ -75,8 +75,8 @@ load_ff = 4.0
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_config.ring_req", "u_regs.u_config.core_ack", "u_regs.u_config.core_alive",
-        "u_regs.u_status.ring_req", "u_regs.u_status.core_ack", "u_regs.u_status.core_alive"]
-reason = "four-phase handshakes between the ring and the core, each bit through sps_sync"
+        "u_regs.u_status.ring_req", "u_regs.u_status.core_ack"]
+reason = "four-phase handshakes between the ring and the core, each bit through sps_sync, with one core_alive flop that synthesis shares between both transfers"
 
 # Configuration word held stable from before the request until the acknowledge falls
 [[crossing]]

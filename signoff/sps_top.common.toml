@@ -57,8 +57,8 @@ reason = "asynchronous resets, synchronized in sps_top_reset before their regist
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_config_xfer.ring_req", "u_regs.u_config_xfer.core_ack", "u_regs.u_config_xfer.core_alive",
-        "u_regs.u_status_xfer.ring_req", "u_regs.u_status_xfer.core_ack", "u_regs.u_status_xfer.core_alive"]
-reason = "four-phase handshakes between the ring and the core, each bit through sps_sync"
+        "u_regs.u_status_xfer.ring_req", "u_regs.u_status_xfer.core_ack"]
+reason = "four-phase handshakes between the ring and the core, each bit through sps_sync, with one core_alive flop that synthesis shares between both transfers"
 
 # Configuration word held stable from before the request until the acknowledge falls
 [[crossing]]
