@@ -7,7 +7,7 @@ BUILD ?= build
 .PHONY: all test ci ci-function-top ci-function-row ci-coverage-top ci-drop-mutants ci-flow model-test cases cases-check elab-check \
         fourstate bench bench-row bench-top bench-mutants drop-mutants drop-saturate-base coverage-top early early-row early-top early-top-placed \
         floorplan-check place signoff flat-timing scan-shift scan-shift-row scan-shift-top scan-shift-bad \
-        cell-shares cell-shares-bad spares spares-bad clean
+        cell-shares cell-shares-bad spares spares-bad view-slew-limit clean
 
 all: ci
 
@@ -157,6 +157,10 @@ equiv-bdd-bad:
 	@if scripts/equiv_bdd.sh $(BUILD)/equiv_bdd_bad; then echo "equiv-bdd-bad: FAIL the check passed a miter that differs"; exit 1; \
 	else echo "equiv-bdd-bad: the check failed the miter that differs, as it must"; fi
 
+# Input slew limit of the row's slow view, at the slews of a routed top
+view-slew-limit:
+	OUT=$(BUILD)/slew/view_limit tests/slew/view_limit.sh build/flow/sps_row/abstract/sps_row_slow.lib
+
 # Floorplan targets of the placed levels
 floorplan-check: row-check
 
@@ -182,6 +186,7 @@ ci-flow:
 	$(MAKE) FLOW_CORES=6 row-check
 	$(MAKE) FLOW_CORES=6 early-row
 	$(MAKE) FLOW_CORES=6 ROW_VIEW_STAGE=place early-top
+	$(MAKE) view-slew-limit
 
 ci:
 	$(MAKE) -j5 --output-sync=target ci-function-top ci-function-row ci-coverage-top ci-drop-mutants ci-flow
