@@ -58,7 +58,11 @@ export PLACE_DENSITY = 0.60
 # Routed slews on long buffered nets read up to 6% above the limit of 320 ps
 # that placement-based repair met, so repair aims 20% lower.
 export SLEW_MARGIN = 20
-export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_post_global_place.tcl
+# A buffer at least every 140 um, just under the 151 um spacing that the
+# resizer gives as best for delay, so the spine's 148 um ring port wires
+# are split
+export TOP_MAX_WIRE_LENGTH = 140
 
 # Spare groups
 # Groups stand along the spine only. Over the length that TOP_CELL_AREA
