@@ -128,23 +128,43 @@ estimate_parasitics -placement
 
 set ring_buffers [lsort -command {apply {{a b} {expr {[dict get $::ring_depth $a] - [dict get $::ring_depth $b]}}}} \
   [dict keys [set ::ring_depth $depth]]]
+# The tree builder's dummy loads, inverters whose output drives nothing,
+# move with their buffer, since one left in the channel 80 um away stretched
+# its leaf net until two clock pins read 66.4 ps of slew at TT against 60.
+set dummies 0
 foreach buffer $ring_buffers {
   set sum_x 0
   set sum_y 0
   set loads 0
+  set dummy_loads {}
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
+    set inst [$iterm getInst]
+    set drives_nothing [expr {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}]
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set drives_nothing 0 }
+    }
+    if {$drives_nothing} {
+      lappend dummy_loads $inst
+      continue
+    }
+    lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y
     incr loads
   }
   if {!$loads} continue
-  $buffer setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  set centre [list [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
+  $buffer setLocation {*}$centre
   $buffer setPlacementStatus PLACED
+  foreach inst $dummy_loads {
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+    incr dummies
+  }
 }
 detailed_placement
-utl::info FLW 1115 "Top ring clock: [llength $ring_buffers] buffers of the registers' tree moved to their loads."
+utl::info FLW 1115 "Top ring clock: [llength $ring_buffers] buffers of the registers' tree and $dummies dummy loads moved to their loads."
 
 # Put each input port's buffer beside its pin
 # The placer pulls a port's buffer toward its loads, up to 150 um into the
