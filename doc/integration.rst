@@ -359,6 +359,10 @@ Note the following about the views:
   the clock ports undriven. ``scan_en`` is a constant there and has no
   arcs. ``VDD`` and ``VSS`` appear as input pins without arcs, as
   ``write_timing_model`` writes them.
+* Every input pin of a timing model carries the kit's 320 ps transition
+  limit (``flow/scripts/input_slew_limit.tcl``), so your repair and your
+  slew checks judge the edge that you deliver there. The top's flow reads
+  the row's models with the same limit.
 * The kit has one set of extraction rules, so the three SPEF files hold the
   same parasitics.
 * The row's abstract is shaped as the flow shapes it for the top
@@ -529,3 +533,13 @@ straps. The flow now buffers both ports, the top's ECO stage swaps the
 driver of a slow slew to its faster Vt twin, and the grid hook joins that
 rail. These fixes have not yet been taken through a whole build
 (``runs/release.rst``).
+
+In that build no check judged the slew at the rows' input pins, because
+the row's timing models gave them no limit. The search of the top's ECO
+stage read 384.5 ps at ``u_row3/upd_key[56]`` after its swaps, against
+320 ps. The models now carry the limit, and flat timing reports the
+worst slew at the rows' inputs. In a build of ``89fa390`` with the limit
+those pins read 208.2 ps at worst, but the top still failed ``clocks``, at
+66.4 ps of clock slew at TT on two ring clock pins, and kept two pins on
+the ring side of the spine over the slew limit. Their fixes have been
+checked through the clock tree stage only (``runs/release.rst``).

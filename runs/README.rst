@@ -371,6 +371,20 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - 0
      - 17,280 (418 spare), 2,704.4 um2 with spares; hold buffers 6.80%
+   * - build of ``89fa390``, ``make signoff`` from a fresh clone, row's netlist names mended by ECO (``runs/release.rst``)
+     - both levels routed; row ``SIGNOFF PASS``; top sign-off failed ``clocks`` (66.4 ps at TT) and ``ir`` on its stale pending row (1.00%), not ended at the record; flat timing misses the slew limit at 2 pins
+     - sign-off row +11.0; flat +11.6 (SS)
+     - sign-off row +7.2 (FF); flat +6.7 (FF)
+     - 
+     - row 0; top not ended
+     - row 18,754 placed (13,024 logic), 2,753.2 um2; top 12,485, 2,026.5 um2 with spares
+   * - top placement and clock tree trial of ``5b57da0`` on the floorplan of ``89fa390``, 4 cores (``runs/release.rst``)
+     - top through the clock tree stage; synchronizer stages side by side, 57 buffers on wires over 140 um, ring leaves within 11 um
+     - placed -70.5 (ideal clocks)
+     - 
+     - 
+     - 
+     - 10,659, 1,780 um2 placed
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

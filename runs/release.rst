@@ -28,6 +28,168 @@ margin (``ac02fa2``) follows from its flat timing. The next release build
 starts from them. ``signoff/pending`` lists the top's two misses with
 their figures until a build passes them.
 
+A build of ``89fa390`` then took those fixes through, with the status
+transfer's mend and the row views' input slew limit. The row gave
+``SIGNOFF PASS`` and the top met ``ir`` and kept the rows' input pins
+within the slew limit, but it failed ``clocks`` and kept two ring pins of
+the spine over the slew limit. Their fixes (``1531966``, ``5b57da0``) have
+been checked through the clock tree stage only.
+
+Build of 89fa390
+~~~~~~~~~~~~~~~~
+
+This build took the fixes of the release build below through a whole
+build, together with three later changes: the status transfer keeps its
+snapshot through a core reset (``0d6c570``), the row's timing views give
+every input pin the kit's 320 ps transition limit (``26e5aba``), and flat
+timing judges every pin's slew and reports the worst at the rows' inputs
+(``89fa390``). It ran on 2026-12-27 in a fresh clone of ``89fa390`` with
+an empty build folder and the locked limits beside it::
+
+   make signoff FLOW_CORES=8 SIGNOFF_CORES=6
+
+It is not a release build. Two faults that it found were mended in the
+clone while it ran, and the bench's snapshot assertions (``7b3ef10``,
+``ae2fd98``) came after it started.
+
+Port nets in the netlist
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The row's first sign-off run failed two checks::
+
+   FAIL  structure    4 of 6 items passed, 47 s
+           fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": scan_in[0], scan_in[1]
+           fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": hold4468.A, hold6427.A
+   FAIL  crossings    5 of 6 items passed, 521 s
+           fail synchroniser/u_regs.u_config.ring_req: u_regs.u_status.core_alive: matches no crossing that an earlier entry has not taken
+
+The database was whole: ``scan_in[0]`` was on net ``scan_in0_port``,
+which drove ``hold6427/A``. The scan stitch of ``3d41588`` had moved each
+``scan_in`` port to a new net of that name, and ``write_verilog`` joins an
+input port only to a net of its own name (it writes an ``assign`` for an
+output port, so ``scan_out`` was not hit). ``6_final.v`` therefore left
+both ports unread. The scan shift simulation, which reads the netlist,
+failed the same way (``FAIL chain 0 (clk), clk alone: 1813 of 3621 bits
+wrong, first at cycle 3558``). The stitch now names the new net after its
+port (``98c7f21``). The fixed script was copied into the clone while the
+top was in global placement, before its stitch ran, so the top was
+stitched by it. The row, already routed, was mended by
+``eco/port_net_names.tcl`` (``78de08f``), which renamed ``scan_in0_port``
+and ``scan_in1_port`` and wrote the database, DEF, netlist and SPEF again.
+Its SPEF equals the flow's but for those two names, and the GDS was not
+written again (sha256 ``2270fe80a290679e``).
+
+Synthesis merges the status transfer's new ``core_alive`` flop into the
+configuration transfer's identical one, so the crossing list now names
+that flop once (``fae6df1``, copied into the clone). The row's sign-off
+was stopped and run again on the mended database.
+
+The runs
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - ``row_signoff`` (again, from 09:29)
+     - ``SIGNOFF PASS sps_row: 29 passed``: setup +11.0 ps (``func``, SS), hold +7.2 ps (FF), IR 0.32%, 52.02 mW, mutants 93.3% (control 100%)
+     - 6,066
+   * - ``row_scan_shift`` (again)
+     - passed: chains of 3,557 and 59 flops
+     - 80
+   * - ``row_cell_shares``
+     - passed: hold buffers 7.18% of cell area, SLVT 14.92% of cells, spares 1.61%
+     - 2
+   * - ``row_spares``
+     - passed: 22 groups of 22, farthest logic cell 18.53 um from a group
+     - 5
+   * - ``fourstate``
+     - passed
+     - 125
+   * - ``top_signoff`` (from 11:35)
+     - not ended when this record was written (13:45), past 6,180 s: failed ``clocks`` (66.4 ps at TT against 60) and ``ir`` (only on the stale pending row: VDD and VSS 1.00% against 1.5%); passed the rest that had ended, among them ``slack``, ``equiv``, ``crossings``, ``lvs``, ``routing``, ``bench``, ``gatesim``, ``coverage``, ``power`` and ``rtl``; ``electrical``, ``drc`` and ``mutants`` still running
+     - 
+   * - ``top_scan_shift`` (run by hand beside the sign-off run)
+     - passed: chains of 30,899 and 547 flops
+     - 207
+   * - ``top_cell_shares`` (by hand)
+     - passed: hold buffers 7.38%, SLVT 16.65%, spares 1.37%
+     - 
+   * - ``top_spares`` (by hand)
+     - passed: 14 groups of 14, farthest cell 18.45 um from a group in the west zone and 33.10 um in the east zone
+     - 
+   * - ``flat_timing`` (by hand)
+     - missed the slew limit alone, 2 pins at SS (worst slack -59.5 ps) and 1 at FF (-26.2 ps); the rows' input pins read 208.3 ps at SS and 175.3 ps at FF; setup +11.6 ps (SS), hold +6.7 ps (FF), skew 46.7 ps and insertion 449.8 ps at SS, tap spread 5.6 ps; ``shift`` at FF still running at the record
+     - 
+
+The row's views carry the limit on all 180 input pins and buses of each
+corner (``FLW-0982 Row abstract: .../sps_row_slow.lib, 180 input pins and
+buses limited to 320 ps``). ``tests/slew/view_limit.sh`` holds the slow
+view to the slews of the release build below: 417.7 and 384.5 ps at
+``upd_key[56]`` violate it and 316.1 ps at ``ring_rst_n`` does not, while
+a copy without the limit passes all three, as the old view did. Given
+that stripped copy as the view, the check fails (``view_limit: FAIL 2 of
+3 cases``).
+
+The top
+^^^^^^^
+
+The top's flow ended at 11:35. Its ECO stage found setup at +8.3 ps and
+made one hold Vt swap (setup +11.6 ps) and three slew swaps. With the
+row's views limited, the flow's slew repair kept the broadcast within the
+limit: the rows' input pins read 208.2 ps at worst
+(``u_row4/upd_key[30]``, flow SPEF), against 417.7 ps in the release build
+of ``130209a``. Two other pins stayed over the limit after routing, both
+on the ring side of the spine, and the ECO stage's search gave::
+
+   [INFO FLW-1210] Top ECO: place2092 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL, slew at _50_/A 391.7 -> 379.5 ps, hold 174.0 -> 171.1 ps
+   [WARNING FLW-1209] Top ECO: u_ring_reset.u_sync.sync_out$_DFF_P_/D at 327.8 ps, and its driver u_ring_reset._4_ has no faster twin.
+
+``_50_`` is the inverter before the ``ring_out_data[0]`` port buffer at
+the south edge, 148 um south of its register, and the reset
+synchronizer's second flop had been placed 143 um north of its first.
+Placement parasitics read 198.7 and 174.8 ps at those pins, half the
+routed figures, so repair by slew left both wires as they were. The
+top's sign-off run also failed ``clocks``::
+
+   FAIL  clocks       14 of 16 items passed, 2509 s
+           fail slew/func/TT: 66.447 ps (at most 60), u_regs.u_node.frame_addr[3]$_DFFE_PP_/CLK; 2 of 2518 pins over
+
+That leaf net of the ring clock reached a dummy load of the tree builder,
+``clkload1``, at (252.9, 75.1), in the channel east of the spine, while
+its buffer and registers sat in the spine at y 155 to 166. The clock tree
+hook had moved the buffer to its registers but left the dummy load.
+
+Fixes, each checked on a trial from this build's floorplan (a clone of
+the commit with this build's synthesis and floorplan copied in, 4 cores,
+not routed):
+
+* ``1531966``: a top-only placement hook puts each synchronizer's second
+  flop beside its first and runs ``repair_design -max_wire_length 140``.
+  It moved 7 second stages and inserted 57 buffers in 30 nets, one of them
+  at mid-spine on the ``ring_out_data[0]`` wire. Placed setup read
+  -70.5 ps against -70.2 ps in this build, on the same port path that the
+  clock tree closes, with 10,659 cells and 1,780 um2 against 10,637 and
+  1,775 um2. With 100 um it inserted 289 buffers in 259 nets.
+* ``5b57da0``: the clock tree hook moves each ring leaf's dummy loads with
+  its buffer. On the placed trial it moved 17 buffers and 4 dummy loads,
+  and every ring leaf's loads then lay within 11 um of each other in x and
+  13 um in y, against spans of up to 86 um and 91 um in this build.
+
+The top's ``ir`` check met both drops with the grid fix of ``8a64ce6``
+(``Percentage drop  : 1.00 %`` on VDD and VSS, against 1.5%) and failed
+only on its pending row::
+
+   FAIL  ir           2 of 3 items passed, 5618 s
+           fail pending/*: nothing fails under the pending row sps_top:ir: remove the row
+
+That row is removed. The top's own steps were started by hand while its
+sign-off run was still going, since the session had to end before ``make
+signoff`` would reach them. The build folder holds the rest of ``make
+signoff``'s output, which was not read for this record.
+
 Release build
 ~~~~~~~~~~~~~
 

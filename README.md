@@ -15,7 +15,7 @@ macros in all.
 | 1.0 | `cb1c8d8` | first build from the frozen outline | not signed off: top setup -2.7 ps on one path | [runs/release.rst](runs/release.rst) |
 | 1.0.1 | `2d6fced` | top ECO stage: 13 hold buffers take their LVT twin | **signed off**: `SIGNOFF PASS` at both levels, with `--release` and `lock` judged, in one clean build | [runs/release.rst](runs/release.rst), [runs/handoff.rst](runs/handoff.rst) |
 | 1.1 | `5c92907` | `DROPPED` and `TDROP` saturate, by an all-layer ECO on 1.0.1's databases | not signed off: the row's `equiv` leaves eight untouched hash registers undecided (a fault of signoff 1.6d) | [runs/eco1.rst](runs/eco1.rst), [runs/release.rst](runs/release.rst) |
-| 1.2 | `130209a`, fixes since | new base: saturating counters in the RTL, synthesis unit by unit, spare cells at both levels | not signed off: in its release build the row passed and the top failed `electrical` (two `scan_in` ports without a port buffer, one pin 8.5 ps over the slew limit) and `ir` (1.74% on one spine rail); fixed since, not yet rebuilt | [runs/release.rst](runs/release.rst) |
+| 1.2 | `130209a`, fixes since | new base: saturating counters in the RTL, synthesis unit by unit, spare cells at both levels | not signed off: in the release build of `130209a` the top failed `electrical` and `ir`; in a build of `89fa390` with the fixes the row passed and the top failed `clocks` and kept two slews over the limit; fixed since, not yet rebuilt | [runs/release.rst](runs/release.rst) |
 
 Each release builds from its own commit with `make signoff` and
 `make handoff` (see [runs/release.rst](runs/release.rst)). The targets
@@ -37,7 +37,7 @@ below are those of release 1.0.1, the newest signed-off release.
 | top setup and hold, every mode and corner, extracted | 0 ps or better | setup +10.3 ps (func, SS), hold +4.3 ps (FF) | 1.0.1, top sign-off |
 | IR drop per rail | 1.0% in a row, 1.5% at the top | row 0.34%; top 1.008% VDD, 1.010% VSS, rows at their own power | 1.0.1, both sign-off runs |
 | DRC, LVS | no class beyond a stock block's | pass at both levels | 1.0.1, both sign-off runs |
-| slew, capacitance, clock pin slew | Liberty and sign-off limits | pass at both levels; top clock pins 25.2 ps at TT (limit 60) | 1.0.1, both sign-off runs |
+| slew, capacitance, clock pin slew | Liberty and sign-off limits | pass at both levels, top clock pins 25.2 ps at TT (limit 60), but the rows' input pins were judged by no check; **missed there** in the 1.2 build of `130209a`: 384.5 ps at `u_row3/upd_key[56]` against 320 ps | 1.0.1, both sign-off runs; [runs/release.rst](runs/release.rst) |
 | die area | row 12,240 um2, top 125,850 um2 | 12,237.6 and 125,842.4 um2 | 1.0.1, both sign-off runs |
 | hold buffers | under 8% of cell area | row 5.07%, top 6.95% | 1.0.1, `scripts/cell_shares.tcl` |
 | SLVT share of cells | at most 32% | row 5.28%, top 13.95% | 1.0.1, `scripts/cell_shares.tcl` |
@@ -81,16 +81,15 @@ coverage on the row; coverage on the top; the drop counters' own mutants
 (`make drop-mutants`); and the row flow through placement with the spare
 groups and the floorplan check, `signoff --early` on the placed row, the
 placed row's views, the top's synthesis and `signoff --early` on the top's
-netlist. With four lanes, where the row's bench and the top's coverage ran
-in turn, CI took 60 minutes at `130209a`. A trial of `676265e` in a fresh
-clone with an empty HOME took 70 minutes while other runs loaded the
-machine, and that lane was its longest (45 and 24 minutes).
+netlist. CI took 38 minutes at `0d17b14`, against 60 minutes with four
+lanes at `130209a`, where the row's bench and the top's coverage ran in
+turn.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | release 1.2: both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift, the four-state run, hold-buffer, SLVT and spare shares, the spare report of each routed level and flat timing; each step's exit code in `build/status` (about three hours, outside CI) |
+| `make signoff` | release 1.2: both levels to GDS, full `signoff` on each (the row's beside the top's flow), scan shift, the four-state run, hold-buffer, SLVT and spare shares, the spare report of each routed level and flat timing; each step's exit code in `build/status` (about five hours on 15 cores, outside CI) |
 | `git checkout 2d6fced && make signoff && make handoff` | release 1.0.1, built and handed off from its own commit |
 | `git checkout 5c92907 && make signoff && make handoff` | release 1.1, release 1.0.1's build with its ECO, from its own commit |
 | `make cell-shares`, `cell-shares-bad` | hold-buffer, SLVT and spare shares of the routed levels, and the check's bad inputs |
@@ -105,6 +104,8 @@ Other targets:
 | `make cases` | writes the bench vectors again from the reference model |
 | `make handoff` | both levels up to date, then the hand-off views, budgets and reports in `build/handoff`, with the IR reports of the sign-off runs ([doc/integration.rst](doc/integration.rst)) |
 | `scripts/synth_trial.sh OUT PATCH MODULE...` | synthesizes both levels from the committed RTL and a patched copy and holds every unit but the named ones to an identical netlist ([runs/synth_trial.rst](runs/synth_trial.rst)) |
+| `make view-slew-limit` | the row's slow view held to the slews of the release build of `130209a`, in CI ([runs/release.rst](runs/release.rst)) |
+| `eco/port_net_names.tcl` | names each input port's net after its port on a routed level; run on the row of the build of `89fa390`, whose scan stitch came before `98c7f21`, and not part of the flow |
 | `make equiv-bdd-bad` | the BDD check of an equivalence miter on a miter that must fail it |
 | `make handoff-views` | the hand-off views from the routed databases as they stand (`HANDOFF_ROW_RESULTS`, `HANDOFF_TOP_RESULTS` and the run folders choose them) |
 | `make -f flow/flow.mk row-place-64` | the row at `BITMAP_W` = 64 |
@@ -145,6 +146,14 @@ run, because release 1.1's test fails on release 1.0.1's RTL and every
 later release must start from the changed counters. Nothing else in the
 RTL changed.
 
+Commit `0d6c570` changes the status transfer (`sps_status_xfer`), because
+a core reset cleared the snapshot at a `clk` edge while the ring side could
+be reading it, so a read could return a mix of the old snapshot and zero.
+The snapshot now keeps its value through a core reset, and the ring side
+hides it until a new sample completes. Commit `7b3ef10` adds assertions
+on the status word that the ring side reads, outside synthesis, in both
+register blocks.
+
 ## Closed and open
 
 Closed: specification and interface, reference model, full-size RTL of both
@@ -162,15 +171,18 @@ hand-off views written from the same build
 
 Open: release 1.2 (saturating counters in the RTL, synthesis unit by unit,
 spare groups at both levels) is not signed off. Its release build of
-`130209a` passed at the row, with every own step, and failed the top's
-`electrical` check on two unbuffered `scan_in` ports and one slew 8.5 ps
-over the limit, and its `ir` check at 1.74% on the spine's top rail, which
-the grid hook had left without its strap stacks. A port buffer on each
-`scan_in` was checked through placement, and a slew step in the top's ECO
-stage and the grid hook's fix on copies of that build's routed top. The row's hold margin went from 10 to 14 ps after flat hold of
-+0.5 ps at FF. The next release build starts from these fixes
-([runs/release.rst](runs/release.rst)), and `signoff/pending` lists the
-top's two misses until a build passes them. Until then `make signoff` at
-this commit builds a release 1.2 that has not been signed off.
+`130209a` passed at the row and failed the top's `electrical` and `ir`
+checks. A build of `89fa390` took the fixes through: the row gave
+`SIGNOFF PASS` with every own step, the `scan_in` ports were buffered and
+the rows' input pins stayed within the slew limit (208.2 ps at worst), but
+the top failed `clocks` (66.4 ps of clock slew at TT against 60 at two ring
+clock pins) and kept two pins over the slew limit on the ring side of the
+spine (379.5 and 327.8 ps). Its `ir` check passed at 1.00% on each rail with the grid fix. The fixes for the two misses (`1531966`,
+`5b57da0`) were checked through placement and the clock tree stage only,
+and two faults that the build found in the netlist and the crossing list
+were mended during it ([runs/release.rst](runs/release.rst)).
+`signoff/pending` lists each miss with its figure until a build passes it.
+Until then `make signoff` at this commit builds a release 1.2 that has not
+been signed off.
 Release 1.1 is not signed off (see the table above). The specification's
 planned cell counts were not reached ([runs/cell_count.rst](runs/cell_count.rst)).
