@@ -32,7 +32,7 @@ A build of ``89fa390`` then took those fixes through, with the status
 transfer's mend and the row views' input slew limit. The row gave
 ``SIGNOFF PASS`` and the top met ``ir`` and kept the rows' input pins
 within the slew limit, but it failed ``clocks`` and kept two ring pins of
-the spine over the slew limit. Their fixes (``1531966``, ``5b57da0``) have
+the spine over the slew limit. Their fixes (``a7495dc``, ``5b57da0``) have
 been checked through the clock tree stage only.
 
 Build of 89fa390
@@ -166,7 +166,7 @@ Fixes, each checked on a trial from this build's floorplan (a clone of
 the commit with this build's synthesis and floorplan copied in, 4 cores,
 not routed):
 
-* ``1531966``: a top-only placement hook puts each synchronizer's second
+* ``a7495dc``: a top-only placement hook puts each synchronizer's second
   flop beside its first and runs ``repair_design -max_wire_length 140``.
   It moved 7 second stages and inserted 57 buffers in 30 nets, one of them
   at mid-spine on the ``ring_out_data[0]`` wire. Placed setup read

@@ -177,7 +177,7 @@ checks. A build of `89fa390` took the fixes through: the row gave
 the rows' input pins stayed within the slew limit (208.2 ps at worst), but
 the top failed `clocks` (66.4 ps of clock slew at TT against 60 at two ring
 clock pins) and kept two pins over the slew limit on the ring side of the
-spine (379.5 and 327.8 ps). Its `ir` check passed at 1.00% on each rail with the grid fix. The fixes for the two misses (`1531966`,
+spine (379.5 and 327.8 ps). Its `ir` check passed at 1.00% on each rail with the grid fix. The fixes for the two misses (`a7495dc`,
 `5b57da0`) were checked through placement and the clock tree stage only,
 and two faults that the build found in the netlist and the crossing list
 were mended during it ([runs/release.rst](runs/release.rst)).
