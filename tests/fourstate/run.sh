@@ -8,8 +8,10 @@ mkdir -p "$out"
 files=$(python3 -c "import json; print(' '.join(json.load(open('designs/sps_top.json'))['files']))")
 
 # Compile the design with the clock gate model
+# Icarus cannot parse the concurrent assertions on the status snapshot in the register blocks, so
+# they are compiled out here, as for synthesis. The bench runs them (signoff bench, every run).
 echo "fourstate: compiling"
-iverilog -g2012 -I rtl -o "$out/sim" -s sps_fourstate_tb $files tests/fourstate/icg_model.v tests/fourstate/sps_fourstate_tb.sv 2>"$out/compile.log" || {
+iverilog -g2012 -DSYNTHESIS -I rtl -o "$out/sim" -s sps_fourstate_tb $files tests/fourstate/icg_model.v tests/fourstate/sps_fourstate_tb.sv 2>"$out/compile.log" || {
   cat "$out/compile.log"
   exit 1
 }
