@@ -1,6 +1,7 @@
 # Top global placement hook
 
 source flow/scripts/post_global_place.tcl
+source flow/scripts/top_scan_head.tcl
 
 # Put each synchronizer's second flop beside its first
 # The placer drew the ring reset's second stage 143 um north of the first,
