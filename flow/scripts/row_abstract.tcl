@@ -105,12 +105,65 @@ foreach interval [concat $merged [list [list $height $height]]] {
 set file [open $raw r]
 set text [read $file]
 close $file
+
+# The partition's own M5 in the strip of pin ends
+# The strip is open to the top's router, but the partition's router also
+# uses it between the pins: in the build of 558b705 a row wire reached
+# 0.173 um from the edge, the top's router ended a wire 2 nm from it, and
+# sign-off's DRC failed M5.S.2. The occupied M5 that the raw abstract gives
+# in the strip is kept as obstruction, so the top keeps its spacing there.
+set strip [expr {$height - 0.288 - 0.048}]
+set obs [string range $text [string first "  OBS" $text] end]
+set m5_start [string first "LAYER M5 ;" $obs]
+if {$m5_start < 0} {
+  utl::error FLW 985 "Row abstract: the raw abstract has no M5 obstruction."
+}
+set m5_text [string range $obs [expr {$m5_start + 10}] end]
+set m5_end [string first "LAYER" $m5_text]
+if {$m5_end >= 0} { set m5_text [string range $m5_text 0 [expr {$m5_end - 1}]] }
+# Each shape is cut to the strip and kept 40 nm (M5's spacing) clear of
+# the pins beside it, whose own wires it may include, so that the top's
+# wire on a pin never meets the obstruction.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set pin_windows {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m5} continue
+      lappend pin_windows [list [expr {[$box xMin] / double($dbu) - 0.040}] [expr {[$box xMax] / double($dbu) + 0.040}]]
+    }
+  }
+}
+set pin_windows [lsort -real -index 0 $pin_windows]
+set shapes 0
+set strip_rects {}
+foreach {- x1 y1 x2 y2} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $m5_text] {
+  if {$y2 <= $strip} continue
+  incr shapes
+  set y1 [expr {max($y1, $strip)}]
+  set left $x1
+  foreach window $pin_windows {
+    lassign $window low high
+    if {$high <= $left || $low >= $x2} continue
+    if {$low > $left} { lappend strip_rects [list $left $y1 $low $y2] }
+    set left [expr {max($left, $high)}]
+  }
+  if {$left < $x2} { lappend strip_rects [list $left $y1 $x2 $y2] }
+}
+if {![llength $pin_windows]} {
+  utl::error FLW 987 "Row abstract: no M5 pin found."
+}
+utl::info FLW 986 "Row abstract: $shapes M5 shapes of the partition reach the strip of pin ends, [llength $strip_rects] obstructions there."
+
 set text [string range $text 0 [expr {[string first "  OBS" $text] - 1}]]
 append text "  OBS\n"
 foreach layer {M1 V1 M2 V2 M3 V3 M4 V4} {
   append text "    LAYER $layer ;\n" [format "      RECT 0 0 %.3f %.3f ;\n" $width $height]
 }
-append text "    LAYER M5 ;\n" [format "      RECT 0 0 %.3f %.3f ;\n" $width [expr {$height - 0.288 - 0.048}]]
+append text "    LAYER M5 ;\n" [format "      RECT 0 0 %.3f %.3f ;\n" $width $strip]
+foreach rect $strip_rects {
+  append text [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$rect]
+}
 append text "    LAYER M6 ;\n"
 foreach rect $m6_rects {
   append text [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$rect]
