@@ -114,13 +114,17 @@ close $file
 # in the strip is kept as obstruction, so the top keeps its spacing there.
 set strip [expr {$height - 0.288 - 0.048}]
 set obs [string range $text [string first "  OBS" $text] end]
+# A placed row has no M5 yet; a routed one always has.
 set m5_start [string first "LAYER M5 ;" $obs]
-if {$m5_start < 0} {
-  utl::error FLW 985 "Row abstract: the raw abstract has no M5 obstruction."
+if {$m5_start < 0 && $routed} {
+  utl::error FLW 985 "Row abstract: the raw abstract of the routed row has no M5 obstruction."
 }
-set m5_text [string range $obs [expr {$m5_start + 10}] end]
-set m5_end [string first "LAYER" $m5_text]
-if {$m5_end >= 0} { set m5_text [string range $m5_text 0 [expr {$m5_end - 1}]] }
+set m5_text ""
+if {$m5_start >= 0} {
+  set m5_text [string range $obs [expr {$m5_start + 10}] end]
+  set m5_end [string first "LAYER" $m5_text]
+  if {$m5_end >= 0} { set m5_text [string range $m5_text 0 [expr {$m5_end - 1}]] }
+}
 # Each shape is cut to the strip and kept 40 nm (M5's spacing) clear of
 # the pins beside it, whose own wires it may include, so that the top's
 # wire on a pin never meets the obstruction.
