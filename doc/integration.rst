@@ -541,5 +541,18 @@ stage read 384.5 ps at ``u_row3/upd_key[56]`` after its swaps, against
 worst slew at the rows' inputs. In a build of ``89fa390`` with the limit
 those pins read 208.2 ps at worst, but the top still failed ``clocks``, at
 66.4 ps of clock slew at TT on two ring clock pins, and kept two pins on
-the ring side of the spine over the slew limit. Their fixes have been
-checked through the clock tree stage only (``runs/release.rst``).
+the ring side of the spine over the slew limit.
+
+In a build of ``558b705`` with the fixes for those, the row gave ``SIGNOFF
+PASS`` with ``--release``, and the top met ``clocks``, ``electrical`` and
+``ir``; every pin of both levels was within the slew limit in flat timing,
+the rows' input pins at 228.8 ps (SS) and 197.3 ps (FF) against 320 ps.
+The top failed ``drc`` where a top wire came 2 nm from a row wire in the
+strip of pin ends along the row's edge on M5, which the row's abstract
+left open; the abstract now gives the row's own M5 in that strip as
+obstruction, so a top that uses an earlier abstract should be checked for
+the same fault. The top also put 8.88% of its cell area in hold buffers,
+against 8%, and flat timing found the top chain's first flop, which
+``func`` counts as a port register through ``scan_in[0]``, 40.6 ps before
+the port registers' mean at SS, against 30 ps. Neither miss changes the
+row or its views' timing (``runs/release.rst``).

@@ -386,6 +386,35 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - 10,659, 1,780 um2 placed
 
+   * - build of ``558b705``, ``make signoff`` from a fresh clone, the top's steps by hand beside each other, row ``--release`` (``runs/release.rst``)
+     - both levels routed; row ``SIGNOFF PASS``, with ``--release`` too; top sign-off failed ``drc`` (M5.S.2 at a row's edge) and ``record``, and ``clocks`` and ``electrical`` only on their stale pending rows; top hold buffers 8.88%; flat timing misses the port register window (40.6 ps at SS)
+     - sign-off row +11.0, top +11.5; flat +0.3 (SS)
+     - sign-off row +7.2, top +5.8 (FF); flat +5.8 (FF)
+     - 
+     - row 0; top 2 markers (259 of 1,295 windows)
+     - row 18,754 placed, 2,753.2 um2; top 13,254, 2,078.3 um2 with spares
+   * - top rerun of the build of ``558b705`` from placement with the chain head step (``8bb9950``), 8 cores (``runs/release.rst``)
+     - top routed, no sign-off; hold buffers 7.42%; flat timing misses no limit (port registers 21.1 ps early at SS)
+     - flow +15.4; flat +15.4 (SS)
+     - flow +6.8 (FF); flat +6.8 (FF)
+     - 
+     - 
+     - 12,440 cells, 1,995.4 um2 of cell area (cell shares' count)
+   * - top rerun of the build of ``558b705`` from synthesis against the new abstract (``d3e0277``), 8 cores (``runs/release.rst``)
+     - top in detailed routing when this record was written
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top clock tree trial: delay buffers ahead of early register leaves (not committed), 4 cores (``runs/release.rst``)
+     - top through the clock tree stage; 101 of 227 leaves delayed, 1,415 hold buffers against 860, dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,
 sdc and exceptions passing (``build/signoff_early_row``,

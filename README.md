@@ -15,7 +15,7 @@ macros in all.
 | 1.0 | `cb1c8d8` | first build from the frozen outline | not signed off: top setup -2.7 ps on one path | [runs/release.rst](runs/release.rst) |
 | 1.0.1 | `2d6fced` | top ECO stage: 13 hold buffers take their LVT twin | **signed off**: `SIGNOFF PASS` at both levels, with `--release` and `lock` judged, in one clean build | [runs/release.rst](runs/release.rst), [runs/handoff.rst](runs/handoff.rst) |
 | 1.1 | `5c92907` | `DROPPED` and `TDROP` saturate, by an all-layer ECO on 1.0.1's databases | not signed off: the row's `equiv` leaves eight untouched hash registers undecided (a fault of signoff 1.6d) | [runs/eco1.rst](runs/eco1.rst), [runs/release.rst](runs/release.rst) |
-| 1.2 | `130209a`, fixes since | new base: saturating counters in the RTL, synthesis unit by unit, spare cells at both levels | not signed off: in the release build of `130209a` the top failed `electrical` and `ir`; in a build of `89fa390` with the fixes the row passed and the top failed `clocks` and kept two slews over the limit; fixed since, not yet rebuilt | [runs/release.rst](runs/release.rst) |
+| 1.2 | `130209a`, fixes since | new base: saturating counters in the RTL, synthesis unit by unit, spare cells at both levels | not signed off: in the release build of `130209a` the top failed `electrical` and `ir`; in builds of `89fa390` and `558b705` with the fixes the row passed (with `--release` at `558b705`), and the top of `558b705` met `clocks`, `electrical` and `ir` but failed `drc` on one M5 spacing, its hold-buffer share (8.88%) and flat timing's port register window; two of those fixed since, not yet rebuilt | [runs/release.rst](runs/release.rst) |
 
 Each release builds from its own commit with `make signoff` and
 `make handoff` (see [runs/release.rst](runs/release.rst)). The targets
@@ -152,7 +152,8 @@ be reading it, so a read could return a mix of the old snapshot and zero.
 The snapshot now keeps its value through a core reset, and the ring side
 hides it until a new sample completes. Commit `7b3ef10` adds assertions
 on the status word that the ring side reads, outside synthesis, in both
-register blocks.
+register blocks. The bench runs them; the four-state run in Icarus, which
+cannot parse them, compiles them out as synthesis does (`558b705`).
 
 ## Closed and open
 
@@ -172,15 +173,32 @@ hand-off views written from the same build
 Open: release 1.2 (saturating counters in the RTL, synthesis unit by unit,
 spare groups at both levels) is not signed off. Its release build of
 `130209a` passed at the row and failed the top's `electrical` and `ir`
-checks. A build of `89fa390` took the fixes through: the row gave
-`SIGNOFF PASS` with every own step, the `scan_in` ports were buffered and
-the rows' input pins stayed within the slew limit (208.2 ps at worst), but
-the top failed `clocks` (66.4 ps of clock slew at TT against 60 at two ring
-clock pins) and kept two pins over the slew limit on the ring side of the
-spine (379.5 and 327.8 ps). Its `ir` check passed at 1.00% on each rail with the grid fix. The fixes for the two misses (`a7495dc`,
-`5b57da0`) were checked through placement and the clock tree stage only,
-and two faults that the build found in the netlist and the crossing list
-were mended during it ([runs/release.rst](runs/release.rst)).
+checks. A build of `89fa390` with the fixes met `ir` but failed the top's
+`clocks` and kept two slews over the limit. A build of `558b705` with the
+fixes for those gave `SIGNOFF PASS` at the row, with `--release` too, and
+every row step passed. Its top met `clocks` (48.6 ps of clock slew at TT
+against 60), `electrical` (worst slew 269.1 ps against 320, the rows'
+input pins 228.8 ps at SS in flat timing) and `ir` (1.02%), but failed
+three things:
+
+- `drc`: one M5 spacing of 2 nm between a top wire and a row wire that
+  reached into the row's strip of pin ends. The row's abstract now keeps
+  the row's own M5 there as obstruction (`bd4092d`); no top has been
+  routed against it yet.
+- The top's hold-buffer share: 8.88% of its cell area against 8%, from
+  more hold repair on scan links and header logic as the tree's skew
+  widened (70.1 ps across both levels at SS, against 46.7). A rerun of
+  that top with the chain head fix, not signed off, put 7.42%, so the
+  share moves about the limit with the placement; the cause in the tree
+  is not yet found.
+- Flat timing's port register window: the top chain's first flop, a port
+  register only through `scan_in[0]`, met `clk` 40.6 ps before the port
+  registers' mean at SS, against 30. The top's placement hook now starts
+  each chain at a port register (`8bb9950`); in that rerun flat timing
+  met every limit, the port registers within 21.1 ps of their mean.
+
+Its `record` check failed too, on the top's cell area (+5.4%) and wire
+length (+3.7%) against release 1.0.1's figures ([runs/release.rst](runs/release.rst)).
 `signoff/pending` lists each miss with its figure until a build passes it.
 Until then `make signoff` at this commit builds a release 1.2 that has not
 been signed off.
