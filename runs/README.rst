@@ -401,12 +401,12 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - 12,440 cells, 1,995.4 um2 of cell area (cell shares' count)
    * - top rerun of the build of ``558b705`` from synthesis against the new abstract (``d3e0277``), 8 cores (``runs/release.rst``)
-     - top in detailed routing when this record was written
+     - top routed, no sign-off; hold buffers 7.41%; flat timing misses no limit in the three modes and corners that had ended
+     - flow +13.3; flat +13.4 (SS)
+     - flow +7.1 (FF); flat +7.1 (FF)
      - 
-     - 
-     - 
-     - 
-     - 
+     - router 0
+     - 12,433 cells, 1,994.6 um2 of cell area (cell shares' count)
    * - top clock tree trial: delay buffers ahead of early register leaves (not committed), 4 cores (``runs/release.rst``)
      - top through the clock tree stage; 101 of 227 leaves delayed, 1,415 hold buffers against 860, dropped
      - 

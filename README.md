@@ -183,8 +183,9 @@ three things:
 
 - `drc`: one M5 spacing of 2 nm between a top wire and a row wire that
   reached into the row's strip of pin ends. The row's abstract now keeps
-  the row's own M5 there as obstruction (`bd4092d`); no top has been
-  routed against it yet.
+  the row's own M5 there as obstruction (`bd4092d`). A rerun of the
+  top against it routed with no router violation and no top wire on that
+  track, but sign-off's DRC has not judged it.
 - The top's hold-buffer share: 8.88% of its cell area against 8%, from
   more hold repair on scan links and header logic as the tree's skew
   widened (70.1 ps across both levels at SS, against 46.7). A rerun of
