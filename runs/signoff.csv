@@ -20,7 +20,7 @@ sps_top,bench_alert_latency_cycles,20
 sps_top,bench_contended_latency_cycles,24
 sps_top,bench_header_rate,1
 sps_top,bench_scrub_cycles,30722
-sps_top,cell_area_um2,1971.93
+sps_top,cell_area_um2,2026.61
 sps_top,core_area_um2,124294
 sps_top,die_area_um2,125842
 sps_top,excepted_endpoints,116
@@ -32,4 +32,4 @@ sps_top,power_mw,423.421
 sps_top,setup_slack_ns,0.010255
 sps_top,synth_cells,10173
 sps_top,timed_endpoints,12752
-sps_top,wire_length_um,163321
+sps_top,wire_length_um,166508
