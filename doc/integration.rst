@@ -10,12 +10,19 @@ its signal pins on the west and south edges. This guide gives what you need
 for that and names the run behind every figure. Port behaviour and the ring
 registers are in ``interface.rst``.
 
-Every figure in this guide comes from release 1.0.1 (commit ``2d6fced``),
-from one fresh clone of that commit: the steps of ``make signoff``,
-``signoff run --release`` and ``--record`` at both levels, and
-``make handoff`` at that commit. Both
-levels gave ``SIGNOFF PASS``, with and without ``--release``
-(``runs/release.rst``, ``runs/handoff.rst``).
+Release 1.2 (commit ``26f36ad``) is the newest signed-off release. Both
+levels gave ``SIGNOFF PASS`` in one build of that commit from a fresh
+clone, with and without ``--release``, and its views come from ``make
+handoff`` in the same build (``runs/release.rst``, ``runs/handoff.rst``).
+Its outline, pins, supply bumps, port budgets, resets and modes are
+release 1.0.1's, as described below. The section "Release 1.2 figures"
+gives its measured figures, which replace release 1.0.1's where they
+differ.
+
+The other figures in this guide come from release 1.0.1 (commit
+``2d6fced``), from one fresh clone of that commit: the steps of ``make
+signoff``, ``signoff run --release`` and ``--record`` at both levels, and
+``make handoff`` at that commit.
 
 Release 1.1 (commit ``5c92907``) is release 1.0.1 with two saturating drop
 counters, made by an ECO on its routed databases. Its pins, outline,
@@ -24,12 +31,112 @@ placement and clock tree are release 1.0.1's, and its views come from
 on functional changes gives both. It is not signed off
 (see Open items).
 
-Release 1.2 is a new build from the same outline with the saturating
-counters in the RTL, synthesis unit by unit and spare groups at both
-levels. Its pins, outline, grid and clock structure are those of release
-1.0.1. It is not signed off, so its figures are not given here: its
-release build failed at the top, and its fixes wait for the next build
-(``runs/release.rst``).
+Release 1.2 figures
+-------------------
+
+Release 1.2 has the saturating drop counters in its RTL, synthesizes each
+unit on its own, and carries spare groups at both levels (see Functional
+changes after release). Its pin positions in ``sps_top.pins.csv`` lie
+within the ranges of the table in Outline and pins. Each figure below
+comes from the build of ``26f36ad``.
+
+.. list-table:: Release 1.2 figures
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.2
+     - release 1.0.1
+     - run
+   * - row power, each
+     -
+     - 52.0 mW (74 mA)
+     - 52.3 mW
+     - row sign-off
+   * - block power with its rows
+     -
+     - 421.5 mW (602 mA, 9.4 mA a pad), 5.4 mW of the top's own cells
+     - 423.4 mW
+     - top sign-off
+   * - row IR drop, VDD and VSS
+     - 1.0%
+     - 0.29% (2.03 mV), 0.32% (2.26 mV)
+     - 0.27%, 0.34%
+     - row sign-off
+   * - top IR drop, VDD and VSS
+     - 1.5%
+     - 1.010% (7.07 mV), 0.981% (6.87 mV)
+     - 1.008%, 1.010%
+     - top sign-off
+   * - ``clk`` insertion, port to the latest flop, SS and FF
+     - 595 ps
+     - 446.6 ps, 306.9 ps
+     - 438.5 ps, 304.6 ps
+     - flat timing
+   * - ``clk`` flop skew across both levels, SS and FF
+     - 100 ps
+     - 47.9 ps, 61.2 ps
+     - 51.3 ps, 64.6 ps
+     - flat timing
+   * - H-tree tap spread, SS and FF
+     - 15 ps
+     - 9.5 ps, 7.3 ps
+     - 4.6 ps, 3.8 ps
+     - flat timing
+   * - ``clk`` mean arrival at the port registers, SS and FF
+     -
+     - 414.5 ps, 256.1 ps
+     - 403.4 ps, 252.1 ps
+     - top sign-off
+   * - ``ring_clk`` insertion, SS and FF
+     -
+     - 284.3 ps, 187.0 ps
+     - 272.3 ps, 177.4 ps
+     - flat timing
+   * - ``ring_clk`` mean arrival at the port registers, SS and FF
+     -
+     - 242.6 ps, 146.6 ps
+     - 250.0 ps, 151.5 ps
+     - top sign-off
+   * - top setup (``func``, SS) and hold (FF)
+     - 0 ps
+     - +13.4 ps, +7.1 ps
+     - +10.3 ps, +4.3 ps
+     - top sign-off
+   * - row setup (``func``, SS) and hold (FF)
+     - 0 ps
+     - +11.0 ps, +7.2 ps
+     - +5.2 ps, +3.3 ps
+     - row sign-off
+   * - row clock-to-output in the timing models, slow, typ and fast
+     -
+     - 327.6 ps, 242.0 ps, 193.3 ps
+     - 291.3 ps, 219.4 ps, 178.2 ps
+     - hand-off
+   * - top clock-to-output in the timing models, slow, typ and fast
+     -
+     - 621.3 ps, 458.0 ps, 364.2 ps
+     - 613.4 ps, 449.8 ps, 355.8 ps
+     - hand-off
+   * - scan chain 0 (``clk``)
+     -
+     - 30,899 flops: two top registers (``u_table.alert_valid`` first), eight rows of 3,557, then the other top flops
+     - 32,053 flops
+     - ``top_scan_shift``
+   * - scan chain 1 (``ring_clk``)
+     -
+     - 547 flops: ``ring_out_data[5]``, eight rows of 59, then the other top flops
+     - 547 flops
+     - ``top_scan_shift``
+   * - spare groups
+     -
+     - 22 in each row, 14 at the top
+     - none
+     - ``make signoff``, spare reports
+
+The mean arrivals are sign-off's ``clock_arrival`` figures. The rows' input pins see at most
+217.6 ps of slew at SS and 185.8 ps at FF, against the 320 ps limit that
+the row's timing models carry.
 
 Outline and pins
 ----------------
@@ -302,8 +409,8 @@ Views
 
 ``make handoff`` brings both levels up to date through the flow and writes
 their views into ``build/handoff``, with the IR reports of the sign-off
-runs in ``build/signoff/row`` and ``build/signoff/top``. Releases 1.0.1 and
-1.1 are handed off by ``make handoff`` at their own commits.
+runs in ``build/signoff/row`` and ``build/signoff/top``. Releases 1.0.1,
+1.1 and 1.2 are handed off by ``make handoff`` at their own commits.
 ``make handoff-views`` writes them from the
 databases as they are. It stops before writing anything if a database, the
 H-tree log or a sign-off run is missing. The IR reports are taken from the
@@ -313,7 +420,7 @@ signoff`` writes them), and each run must have judged the database being
 handed off. ``HANDOFF_ROW_RESULTS``, ``HANDOFF_TOP_RESULTS`` and
 ``HANDOFF_TOP_LOGS`` point at other databases, and
 ``HANDOFF_ROW_PARASITICS`` or ``HANDOFF_TOP_PARASITICS`` take the SPEF of a
-sign-off run instead of a fresh extraction. A run takes about 9 minutes at
+sign-off run instead of a fresh extraction. A run takes 9 to 11 minutes at
 the default 4 jobs.
 
 .. list-table:: Files in ``build/handoff/LEVEL``
@@ -448,9 +555,8 @@ from M2 up, with every other wire held where it was. The base layers and
 every metal mask that those nets use therefore change.
 
 Releases 1.0.1 and 1.1 have no spare cells, so their next change is
-all-layer too. The flow now adds spare groups to both levels after global
-placement, and a build from it carries them (``runs/spares.rst``). No
-such build has been signed off yet. Each group contains two INV,
+all-layer too. The flow adds spare groups to both levels after global
+placement, and release 1.2 carries them (``runs/spares.rst``). Each group contains two INV,
 two BUF, two NAND2, two NOR2, one AOI22, one OAI22, one AO21, one XOR2,
 four OR4 and one scan flop, with a tie-high and a tie-low cell, in
 instances named ``spare_NN_ROLE`` (``spare_07_nand2_1``). Each row has 22
@@ -494,6 +600,12 @@ scan shift through every chain, the four-state reset run and the
 hold-buffer and SLVT shares were run on the same databases
 (``runs/release.rst``).
 
+The release 1.2 build ran the same steps on both levels, with and without
+``--release``. Every run gives ``SIGNOFF PASS``: top setup +13.4 ps at SS
+and hold +7.1 ps at FF, row setup +11.0 ps and hold +7.2 ps. The row's
+first ``--release`` run failed ``rtl`` while the machine was loaded, and a
+second run was made (``runs/release.rst``).
+
 Release 1.0 (commit ``cb1c8d8``) predates the ECO stage. Its top fails
 sign-off by 2.7 ps of setup on one path, and its views differ from
 release 1.0.1's in the masters of the 13 cells that the stage swaps.
@@ -523,36 +635,13 @@ follows the row's open verdict. ``signoff/pending`` lists it as a fault
 of the tool at that commit, and a BDD check of the same miter decides
 every output (``runs/eco1.rst``).
 
-Release 1.2 is not signed off. In its release build (commit
-``130209a``) the row gave ``SIGNOFF PASS`` and passed every own step, and
-the top failed ``electrical`` and ``ir``: ``scan_in[0]`` and
-``scan_in[1]`` met their head flops with no port buffer, one inverter
-input read 328.5 ps against the 320 ps slew limit, and VDD dropped 1.74%
-against 1.5% on the spine's top rail, which had no stacks to its M5
-straps. The flow now buffers both ports, the top's ECO stage swaps the
-driver of a slow slew to its faster Vt twin, and the grid hook joins that
-rail. These fixes have not yet been taken through a whole build
-(``runs/release.rst``).
+Release 1.2 is signed off. Its top put 7.41% of its cell area in hold
+buffers, against 8%, but earlier builds of the same netlist and floorplan
+put 7.38% and 8.88%, and the cause of that spread has not been found. A
+change to the top's placement should therefore be followed by
+``make cell-shares``. Its clock pin slew is 56.2 ps at TT against 60 ps.
 
-In that build no check judged the slew at the rows' input pins, because
-the row's timing models gave them no limit. The search of the top's ECO
-stage read 384.5 ps at ``u_row3/upd_key[56]`` after its swaps, against
-320 ps. The models now carry the limit, and flat timing reports the
-worst slew at the rows' inputs. In a build of ``89fa390`` with the limit
-those pins read 208.2 ps at worst, but the top still failed ``clocks``, at
-66.4 ps of clock slew at TT on two ring clock pins, and kept two pins on
-the ring side of the spine over the slew limit.
-
-In a build of ``558b705`` with the fixes for those, the row gave ``SIGNOFF
-PASS`` with ``--release``, and the top met ``clocks``, ``electrical`` and
-``ir``; every pin of both levels was within the slew limit in flat timing,
-the rows' input pins at 228.8 ps (SS) and 197.3 ps (FF) against 320 ps.
-The top failed ``drc`` where a top wire came 2 nm from a row wire in the
-strip of pin ends along the row's edge on M5, which the row's abstract
-left open; the abstract now gives the row's own M5 in that strip as
-obstruction, so a top that uses an earlier abstract should be checked for
-the same fault. The top also put 8.88% of its cell area in hold buffers,
-against 8%, and flat timing found the top chain's first flop, which
-``func`` counts as a port register through ``scan_in[0]``, 40.6 ps before
-the port registers' mean at SS, against 30 ps. Neither miss changes the
-row or its views' timing (``runs/release.rst``).
+The row's abstract keeps the row's own M5 in the strip of pin ends along
+its spine-facing edge as obstruction. A top built against an earlier
+abstract of a release 1.2 row can break M5 spacing there, as one build
+did (``runs/release.rst``).

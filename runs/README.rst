@@ -414,6 +414,13 @@ figures with its own extraction. Records: ``row_route.rst`` and
      - 
      - 
      - 
+   * - build of ``26f36ad``, ``make signoff`` from a fresh clone, the top's steps by hand beside the top's ``--release`` run, row ``--release`` twice, ``make handoff`` (``runs/release.rst``)
+     - both levels routed; ``SIGNOFF PASS`` at both levels, with ``--release`` too; every own step passes; hold buffers row 7.18%, top 7.41%; flat timing misses no limit; release 1.2
+     - sign-off row +11.0, top +13.4; flat +13.4 (SS)
+     - sign-off row +7.2, top +7.1 (FF); flat +7.1 (FF)
+     - 
+     - 0 at both levels (row 36 of 136 windows, top 259 of 1,295)
+     - row 17,390 cells, 2,668.2 um2; top 12,433 cells, 1,994.6 um2 (cell shares' count)
 
 ``signoff run signoff/NAME.toml --early`` on each placed database gives
 SIGNOFF PARTIAL at both levels, with lock, placement (taps), constrained,

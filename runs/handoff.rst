@@ -1,6 +1,64 @@
 Hand-off views
 ==============
 
+Release 1.2
+-----------
+
+The views of release 1.2 were written by ``make handoff FLOW_CORES=8`` in
+the build of ``26f36ad`` (``runs/release.rst``), with the checkout at
+``f984b3b`` (records only since ``26f36ad``), on 2026-12-28 from 00:37 to
+00:48 UTC, after both levels' sign-off runs had passed. Both levels were
+up to date by their stamps (``row-final: final stage kept, GDS left as it
+is``), and the sha256 of both levels' ``6_final.odb`` and ``6_final.gds``
+were the same before and after. The row's second ``--release`` run shared
+the machine::
+
+   handoff: inputs: build/flow/sps_row/results/asap7/sps_row/base, build/flow/sps_top/results/asap7/sps_top/base, runs build/signoff/row and build/signoff/top
+   handoff: ir: sps_row from build/signoff/row: drop/VDD 0.28986 %, drop/VSS 0.32343 %
+   handoff: ir: sps_top from build/signoff/top: drop/VDD 1.0104 %, drop/VSS 0.98086 %
+   handoff: sdc_check_sps_row_func: setup worst slack 11.0 ps
+   handoff: sdc_check_sps_row_func: hold worst slack 8.5 ps
+   handoff: sdc_check_sps_row_func: 37 slacks agree with build/handoff/sps_row/timing/func_SS.rpt within 0.25 ps
+   handoff: check_views: sps_row: abstract, 3 models, parasitics and netlists agree with 268 pins; clock-to-output slow 327.6 ps, typ 242.0 ps, fast 193.3 ps
+   handoff: check_views: sps_top: abstract, 3 models, parasitics and netlists agree with 318 pins; clock-to-output slow 621.3 ps, typ 458.0 ps, fast 364.2 ps
+   handoff: sdc_check_sps_top_func: setup worst slack 13.4 ps
+   handoff: sdc_check_sps_top_func: hold worst slack 21.2 ps
+   handoff: sdc_check_sps_top_func: 44 slacks agree with build/handoff/sps_top/timing/func_SS.rpt within 0.25 ps
+   handoff: manifest: 57 files, 291201225 bytes, in build/handoff/MANIFEST
+   handoff: views written in 671 s
+
+The same 57 files were written as for releases 1.0.1 and 1.1. The header
+and worst slack of each timing report, and both IR summaries, are in
+``runs/handoff_1.2_excerpts.txt``, written by ``runs/handoff_excerpts.sh``.
+Against the sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off run
+     - hand-off run
+   * - row setup and hold, ``func`` SS
+     - +11.0 ps, +8.5 ps
+     - +11.0 ps, +8.5 ps
+   * - row hold, ``func`` FF
+     - +7.2 ps
+     - +7.2 ps
+   * - top setup and hold, ``func`` SS
+     - +13.4 ps, +21.2 ps
+     - +13.4 ps, +21.2 ps
+   * - top hold, ``func`` FF
+     - +7.1 ps
+     - +7.1 ps
+   * - flat timing ``FIGURE`` lines
+     - ``build/flat`` (``flat_timing`` step)
+     - the same, apart from the session times
+
+The pin positions of ``sps_top.pins.csv`` lie in the ranges that
+``doc/integration.rst`` gives for release 1.0.1. The notes below on the
+standalone SDC, the checks seen to fail on bad inputs and what was not
+checked hold for release 1.2's hand-off as well.
+
 Release 1.1
 -----------
 
