@@ -101,6 +101,7 @@ Other targets:
 | `make place` | both levels through placement, floorplan checks, early sign-off |
 | `make scan-shift-row`, `scan-shift-top` | scan shift simulation of every chain (set `SCAN_ROW_ODB`, `SCAN_TOP_ODB`) |
 | `make flat-timing` | flat timing of both levels with each level's SPEF |
+| `LINKS_ODB=... openroad -exit -no_splash scripts/scan_link_leaves.tcl` | scan links of a routed level between clock leaves, and the buffers on them |
 | `make cases` | writes the bench vectors again from the reference model |
 | `make handoff` | both levels up to date, then the hand-off views, budgets and reports in `build/handoff`, with the IR reports of the sign-off runs ([doc/integration.rst](doc/integration.rst)) |
 | `scripts/synth_trial.sh OUT PATCH MODULE...` | synthesizes both levels from the committed RTL and a patched copy and holds every unit but the named ones to an identical netlist ([runs/synth_trial.rst](runs/synth_trial.rst)) |
@@ -175,7 +176,11 @@ Open:
 - The top's hold-buffer share read 7.38%, 8.88% and 7.41% in three
   placements of the same netlist and floorplan, against 8%. The cause of
   the spread in the clock tree's hold repair has not been found, so a
-  change to the top's placement can take it over the limit again
+  change to the top's placement can take it over the limit again. About
+  three quarters of the top's scan links join flops on different clock
+  leaves, and almost every scan link buffer sits on such a link
+  (`scripts/scan_link_leaves.tcl`). A stitch after the tree that keeps
+  each leaf's flops together has not been tried
   ([runs/release.rst](runs/release.rst)).
 - The top's clock pin slew is 56.2 ps at TT against 60 ps, and its worst
   data pin slew 303.5 ps at FF against 320 ps.
